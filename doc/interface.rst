@@ -14,8 +14,10 @@ Ports
 
 Every transfer is valid/ready: a word moves at a rising edge of its clock
 where both valid and ready are high. A valid, once raised, is held with its
-data until the transfer. Every output is driven from a flip-flop, gated only
-by the synchronized reset of its domain. Every input goes to a flip-flop,
+data until the transfer, unless a reset of its domain drops it (see Resets).
+Every output is driven from a flip-flop, gated only by the synchronized
+resets (the AXI4-Lite outputs by both, the core's after it is registered into
+``clk_cfg``). Every input goes to a flip-flop,
 except ``rsp_ready`` and ``dac_ready``, which pop their FIFOs.
 
 =================  =====  ====  =========  ==============================
@@ -60,9 +62,12 @@ port               dir    bits  clock      edge and budget
 =================  =====  ====  =========  ==============================
 
 The budget is the external delay on each side of the port, counted from the
-mean clock arrival at the block's registers. ``scan_en`` is low in
+mean clock arrival at the block's registers. ``clk_cfg`` comes from the same
+source as ``clk_core``, with its rising edges aligned to every other rising
+edge of ``clk_core`` within 20 ps at the pins. ``scan_en`` is low in
 functional operation. ``scan_out`` is low in the RTL and is connected to the
-chains when scan is inserted.
+chains when scan is inserted. Chains 0 to 14 (``scan_in[14:0]``,
+``scan_out[14:0]``) are clocked by ``clk_core``, chain 15 by ``clk_cfg``.
 
 Addresses and geometry
 ----------------------
@@ -259,13 +264,15 @@ The rules below settle every case where two ops meet.
 * Request queue order within a set. A request is not eligible while any
   older request-queue entry holds the same set, whatever that entry waits
   for (a command credit, for example).
-* Queue arbitration. When both queues offer an eligible op the grant
-  alternates. While the victim queue holds more than three quarters of its
-  entries the victim wins, but after three consecutive victim grants with an
-  eligible request waiting, the next grant goes to the request.
+* Queue arbitration. When both queues offer an eligible op and the victim
+  queue holds at most 12 of its 16 entries, the queue not granted last is
+  granted. While it holds more than 12, the victim wins. Victim grants made
+  while a request is eligible are counted, and a request grant, or a victim
+  grant with no request eligible, clears the count. At three, an eligible
+  request is granted whatever the victim queue holds.
 * Credits. An op issues only while the response FIFO has room for it and, if
-  its opcode can send a command (every op but ``MAKE_INVALID`` and
-  ``LOOKUP``), while the command FIFO has room. Both FIFOs hold 8 words. An
+  its opcode can send a command (every op but ``MAKE_INVALID``,
+  ``LOOKUP`` and the reserved opcodes), while the command FIFO has room. Both FIFOs hold 8 words. An
   op never stalls after it has issued.
 * Global state. The selector, the bypass exponent and the LFSR change in
   issue order, one op at a time.
@@ -419,7 +426,11 @@ AXI4-Lite readies       low                                          low
 ======================  ===========================================  ==========================================
 
 The AXI4-Lite readies are low while either domain is in reset, because its
-registers live in both. A core reset also returns ``SELECTOR``,
+registers live in both. The AXI4-Lite port sees the core reset through a
+``clk_cfg`` register, so its readies and responses follow the core's
+internal reset at the next ``clk_cfg`` edge, at assertion and at release. An
+access to a ``clk_core`` register accepted in between is dropped with the
+reset, without a response. A core reset also returns ``SELECTOR``,
 ``EXPONENT``, ``LFSR``, ``PARITY_INJECT`` and the counters to their reset
 values, drops every op in the queues and the pipeline without a response or
 command, and starts initialization. A configuration reset returns
@@ -439,13 +450,19 @@ Pin order
 ---------
 
 Pins are placed in bit order along each edge as listed, with the control
-pins of each port first. On the south edge, from west to east: ``clk_core``,
-``rst_core_n``, ``req_valid``, ``req_ready``, ``req_data[0]`` to
-``req_data[95]``, then ``rsp_valid``, ``rsp_ready``, ``rsp_data[0]`` to
-``rsp_data[63]``. On the north edge, from west to east: ``dac_valid``,
-``dac_ready``, ``dac_data[0]`` to ``dac_data[23]``, centred over the band
-between banks 2 and 3. On the west edge, from south to north: ``vic_valid``,
-``vic_ready``, ``vic_data[0]`` to ``vic_data[63]``. On the east edge, from
-south to north: ``clk_cfg``, ``rst_cfg_n``, the AXI4-Lite channels (write
-address, write data, write response, read address, read data), then
-``scan_en``, ``scan_in`` and ``scan_out``, all below the corner keep-out.
+pins of each port first. The south and north pins are on M5 and M7, the east
+and west pins on M4 and M6.
+
+* South, from west to east: ``req_valid``, ``req_ready``, ``req_data[0]`` to
+  ``req_data[95]``, ``clk_core`` and ``rst_core_n`` at the middle of the
+  edge, then ``rsp_valid``, ``rsp_ready``, ``rsp_data[0]`` to
+  ``rsp_data[63]``.
+* North, from west to east: ``dac_valid``, ``dac_ready``, ``dac_data[0]`` to
+  ``dac_data[23]``, centred where banks 2 and 3 meet, at the middle of the
+  edge.
+* West, from south to north: ``vic_valid``, ``vic_ready``, ``vic_data[0]`` to
+  ``vic_data[63]``.
+* East, from south to north: ``clk_cfg``, ``rst_cfg_n``, the AXI4-Lite
+  channels (write address, write data, write response, read address, read
+  data), then ``scan_en``, ``scan_in`` and ``scan_out``, all below the corner
+  keep-out.

@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading it and working
+concrete cases through it step by step. The faults found, with their fixes,
+are listed below. Every fix is in the plan and, where it shows at the ports,
+in the interface specification. A row stays open until the test or run that
+covers it exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - An L2 victim took no response credit and gave no response. With
+       ``rsp_ready`` low and the response FIFO full of request responses, a
+       victim that evicts dirty way 9 has no way to report the line's address,
+       which the 24-bit command cannot carry, and a bypassed dirty victim is
+       lost.
+     - high
+     - Every op gives exactly one response, in issue order, and takes a
+       response credit at issue. A victim's response gives its outcome and,
+       when a dirty line leaves the cache, the line's address.
+     - ``+test=backpressure``
+     - open
+   * - R2
+     - A request could pass an older victim of the same set. Victims V1 to V3
+       are queued, dirty victim X of set S arrives at edge 1 and a read of X at
+       edge 2. The alternating grant issues the read at edge 3, it misses, and
+       X is inserted later, so the requester reads stale memory.
+     - high
+     - Ops to one set issue in arrival order across both queues, through
+       wait-for masks recorded at enqueue. A victim and a request that arrive
+       at the same edge count the victim as older.
+     - ``+test=order``, order property of the pipeline model
+     - open
+   * - R3
+     - A shared read could issue in the cycle after a same-set tag writer and
+       read the row before the write. An insert of X at k evicts clean Y from
+       way 3, and a read of Y issued at k+1 hits way 3 and is served X's data.
+     - high
+     - No op, shared reads included, issues in the cycle after a tag writer to
+       the same set.
+     - ``+test=sameset``, pipeline model
+     - open
+   * - R4
+     - A way that failed parity could be chosen as a dirty victim and written
+       back to an address built from its corrupt tag.
+     - medium
+     - A way that fails parity counts as invalid in the victim search, is
+       never written back, and is counted.
+     - ``+test=parity``
+     - open
+   * - R5
+     - An op to the same set at k+1 after a shared read that repaired a parity
+       error captured the corrupt row. With the check switched off between
+       the two ops it could write the entry back as valid, and with the check
+       on it counted the error twice.
+     - medium
+     - The previous op's mask of invalidated ways is forwarded with the
+       replacement word. The next op treats those ways as invalid, writes them
+       invalid, and does not count them again.
+     - ``+test=parity``
+     - open
+   * - R6
+     - Clock-gated control flops with a synchronous reset got no clock edge
+       during reset, so counters and valid bits kept old or random values.
+     - high
+     - Every clock gate has its domain's reset ORed into its enable.
+     - ``+test=reset_core`` with the counters non-zero, four-state simulation
+       after reset
+     - open
+   * - R7
+     - The AXI4-Lite port accepted accesses to core-domain registers while
+       only the core domain was in reset, and the writes were lost.
+     - high
+     - The AXI4-Lite readies are low while either domain is in reset. The
+       core reset is registered into ``clk_cfg`` for this.
+     - ``+test=reset_core``, with accesses during the reset and in the first
+       cycle after it
+     - open
+   * - R8
+     - A registered ready stayed high at the edge where its domain entered
+       reset, so a request was accepted as the logic was cleared, and lost.
+     - medium
+     - The synchronized reset gates every port's ready and valid directly,
+       after the port flip-flop. Nothing is accepted or offered from the edge
+       at which the internal reset rises, and a transfer accepted before that
+       edge is dropped with the logic that holds it. The reset asserts on a
+       clock edge (R16).
+     - ``+test=reset_core``, ``+test=reset_cfg``, with the reset asserted
+       between edges and valid high on every input port
+     - open
+   * - R9
+     - Single-cycle pulses across the 2:1 clock boundary acted twice or not
+       at all. A 2.5 ns ``clk_cfg`` pulse is seen at two ``clk_core`` edges, so
+       a parity injection or a seed load repeated, and a 1.25 ns ``clk_core``
+       pulse can fall between two ``clk_cfg`` edges.
+     - medium
+     - A toggle flop in ``clk_cfg``, sampled in ``clk_core``, gives the phase.
+       A command from ``clk_cfg`` acts at one ``clk_core`` edge, and an event
+       from ``clk_core`` is held until a ``clk_cfg`` edge has sampled it.
+     - ``+test=axi``, ``+test=parity``
+     - open
+   * - R10
+     - The bypass draw and the 1-in-32 bimodal draw used the same low LFSR
+       bits. For an exponent of 5 or less, a bimodal insert that was not
+       bypassed never got the value 2, and consecutive draws were correlated.
+     - medium
+     - The draws use disjoint fields (bypass from bits 14:0, bimodal from
+       bits 31:27), and the LFSR moves 32 steps for each op that draws. A seed
+       of zero is replaced and a written exponent is clamped.
+     - ``+test=replace``, ``+test=bypass``
+     - open
+   * - R11
+     - Two banks of four macros with 21 um channels need 217.76 um, more than
+       the 217.3 um core that 53% utilization and an aspect of 1.25 give.
+     - medium
+     - The channel width is derived from the frozen core width, (W - 133.76)/4
+       less a margin, 19 to 20 um, with the end macros on the core edge.
+     - floorplan run, CI floorplan check (``scripts/check_floorplan.tcl``)
+     - open
+   * - R12
+     - The static IR drop was to be judged at the typical corner, while every
+       target is set at SS. A grid that misses 3% at SS could pass.
+     - medium
+     - The specification judges the drop at SS.
+     - sign-off ir check
+     - open
+   * - R13
+     - The two synchronous clocks were not declared related, so the crossings
+       check would report every register transfer between them as
+       unsynchronized.
+     - medium
+     - The specification declares ``clk_core`` and ``clk_cfg`` related.
+     - sign-off crossings check
+     - open
+   * - R14
+     - The specification's cell limit of 96,000, with the ratio of 1.5 that
+       the size check allows, passes a synthesized netlist of up to 144,000
+       cells, against about 48,000 planned.
+     - high
+     - None. The limit is a deliberate ceiling, because synthesis settings
+       alone move the count by half. The size is met through
+       ``REQ_QUEUE_DEPTH``, and the planned count is corrected from the first
+       synthesis and reported.
+     - run record of the first synthesis at each depth tried
+     - open
+   * - R15
+     - A younger request could pass an older one of the same set when command
+       credits ran out. With ``dac_ready`` low, ``RD_SHARED`` of X (A) waits
+       for a command credit, and a later ``MAKE_INVALID`` of X (B), which needs
+       none, issues first, so A misses a line that it should have hit.
+     - high
+     - A request is not eligible while any older request-queue entry holds
+       the same set, whatever that entry waits for.
+     - ``+test=order``, order property of the pipeline model
+     - open
+   * - R16
+     - An asynchronous reset assertion reached running flops and neighbours
+       inside their setup window. When ``rst_core_n`` falls just before a
+       ``clk_cfg`` edge, an AXI4-Lite write being accepted is lost.
+     - high
+     - Two-flop synchronizers without asynchronous clear, so the reset asserts
+       and releases on clock edges. The core reset is registered into
+       ``clk_cfg`` before the configuration side uses it.
+     - ``+test=reset_core``, ``+test=reset_cfg``, sign-off crossings check
+     - open
+   * - R17
+     - A steady stream of victims rotating over the four banks keeps the
+       victim queue above three quarters, so it wins every grant and an
+       eligible request waits without bound.
+     - medium
+     - After three consecutive victim grants with a request eligible, the
+       request is granted.
+     - ``+test=fairness``
+     - open
+   * - R18
+     - There was no allowance for skew between the ``clk_core`` and
+       ``clk_cfg`` pins on paths that cross between them. 300 ps of chip clock
+       path at 5% OCV gives 30 ps of pin skew, which breaks hold on a crossing
+       path by 22 ps.
+     - high
+     - The constraints add 20 ps of pin skew to the setup and hold
+       uncertainty of crossing paths in both directions, and the chip must keep the pin skew
+       within 20 ps (Integration notes, section Clocks).
+     - sign-off timing of both modes
+     - open

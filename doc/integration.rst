@@ -1,0 +1,173 @@
+Integration notes
+=================
+
+``llc_tag`` is the tag and replacement pipeline of one slice of the
+last-level cache, a 1 MB, 16-way, non-inclusive slice. It is delivered as a
+flat hard block in ASAP7, with about 48,000 cells and 20 SRAM macros (16
+``fakeram_256x128`` and 4 ``fakeram_256x64``), running at 800 MHz. It sits with
+the mesh stop to the south, the data-array partition directly above it to the
+north, the core tile to the west and its AXI4-Lite configuration port to the
+east. Its
+ports, bit maps, registers and ordering rules are specified in Interface of
+llc_tag.
+
+The outline is a rectangle 1.25 times as tall as it is wide. It is frozen at
+RTL freeze from the first synthesis, and the LEF abstract gives the frozen
+size. The first estimate is a core of 217.3 x 271.6 um.
+
+Views
+-----
+
+Every view is built by ``make`` from a clean checkout, from the one routed
+database, and is written under ``build/``. None is kept in the repository.
+
+=================  ==========================================================
+view               contents
+=================  ==========================================================
+GDS                the routed layout. The kit has no layout for the fakeram
+                   macros, so they appear as empty cells of their own names,
+                   to be replaced by the chip's SRAMs.
+LEF abstract       the outline, pin shapes and layers, supply pins on M9, and
+                   obstructions on M1 to M9 around the pins, with the
+                   northeast keep-out left free on M1 to M7
+Liberty            a timing model of the block at SS, TT and FF in functional
+                   mode, with the clock insertion delays of both clocks
+netlist            the final Verilog netlist, with scan chains, clock trees and
+                   repair cells
+SPEF               parasitics extracted from the routed layout
+SDC                one file for each mode, ``func`` and ``shift``
+=================  ==========================================================
+
+The macros have only a typical timing view, which is used at every corner
+with a 10% derate. Timing through a macro in the Liberty model, and every
+power figure, rests on it and is an estimate.
+
+Clocks
+------
+
+=============  =========  ==========  =====================================
+pin            frequency  edge        in shift mode
+=============  =========  ==========  =====================================
+``clk_core``   800 MHz    south       100 MHz
+``clk_cfg``    400 MHz    east        100 MHz
+=============  =========  ==========  =====================================
+
+Both clocks must come from the same source. Every rising edge of ``clk_cfg``
+must be aligned with every other rising edge of ``clk_core``. Which of the two
+``clk_core`` edges is paired does not matter, because the block finds the
+phase of ``clk_cfg`` itself.
+
+The skew between the two clock pins must be at most 20 ps, at every corner,
+and the chip must check it at the pins. Every transfer between the two clocks
+is an ordinary synchronous path, timed with 20 ps added to its setup and hold
+uncertainty in both directions for this skew. A larger skew can break hold on
+those paths, and nothing inside the block can recover it. With 5% on-chip
+variation the limit is met when the unshared parts of the two chip clock paths
+hold no more than about 200 ps of insertion delay (0.05 x 200 ps on each side,
+20 ps in all). A 300 ps unshared path gives 30 ps and does not meet it.
+
+Inside the block the ``clk_cfg`` tree is delayed to the insertion delay of the
+``clk_core`` tree, so the two pins see about the same insertion delay. The
+Liberty model gives both.
+
+Resets
+------
+
+``rst_core_n`` (south) and ``rst_cfg_n`` (east) are asynchronous, active-low
+inputs. Each is synchronized inside the block in its own clock domain by two
+flip-flops without asynchronous clear, so the internal reset rises and falls at
+the second rising edge of that clock after the input changes. The inputs need
+no timing relation to the clocks.
+
+A reset must be held low for at least four cycles of its own clock, with the
+clock running. Until the second clock edge after a reset input goes low, the
+block's outputs are not defined, so the chip must ignore them while the block is being
+reset at power-up. Either reset may be asserted alone. What each does at every
+port is given in Interface of llc_tag, section Resets. After a core reset the
+block initializes its memories for 256 cycles before ``req_ready`` and
+``vic_ready`` rise.
+
+Port budgets
+------------
+
+The budget is the external delay allowed on each side of a port, for inputs
+and outputs alike. It is counted from the mean clock arrival at the block's
+registers.
+
+=====  ==================================  ============  =========================
+edge   ports                               clock         budget, in and out
+=====  ==================================  ============  =========================
+south  ``req_``, ``rsp_``                  ``clk_core``  500 ps
+north  ``dac_``                            ``clk_core``  440 ps
+west   ``vic_``                            ``clk_core``  680 ps
+east   ``cfg_`` (AXI4-Lite)                ``clk_cfg``   1.1 ns
+east   ``scan_``                           shift mode    3.0 ns
+=====  ==================================  ============  =========================
+
+The constraints assume that every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 3 fF. Every output comes from a
+flip-flop, and every input goes to one, except ``rsp_ready`` and
+``dac_ready``, which only advance their FIFOs.
+
+Pin order
+---------
+
+Pin order on each edge is given in Interface of llc_tag, section Pin order.
+Pins on the south and north edges are on M5 and M7, and pins on the west and
+east edges on M4 and M6. The LEF abstract gives every pin's position.
+
+Keep-out
+--------
+
+The northeast corner of the block holds a 25 x 25 um keep-out on every layer
+up to M7, for the thermal diode and process monitor that the chip places in
+every slice. The block puts no cell, pin or wire there on M1 to M7, and the
+LEF abstract leaves it free of obstruction on those layers. The corner touches
+the north and east edges, so the chip can reach its devices from outside the
+block. The block's power mesh on M8 and M9 passes over it.
+
+Supply
+------
+
+``VDD`` and ``VSS`` have their pins on M9, on the block's M8 and M9 mesh,
+which covers the whole block. The chip connects its bumps over the block to
+these pins.
+
+The static IR drop inside the block is at most 3% of the supply on each rail
+at SS, 18.9 mV at 0.63 V, at the workload's power. The block takes the whole
+3% as the specification gives it. It is measured with the mesh fed at points
+on M9 that stand for the chip's bumps over the block. The chip's own drop,
+from the supply down to those points, adds to it and must be budgeted at the
+chip level.
+
+Scan
+----
+
+The block has full scan on three east-edge ports: ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]``. There are 16 chains. Chains 0 to 14
+are clocked by ``clk_core`` and chain 15 by ``clk_cfg``, and no chain mixes
+the two. Shift runs at 100 MHz on both clocks with ``scan_en`` high, and the
+scan ports have 3.0 ns budgets in that mode. ``scan_en`` must be low in
+functional operation. While it is high the macros are disabled, so shifting
+leaves their contents unchanged. The core chains hold about 500 flip-flops
+each, and the netlist gives their exact order.
+
+Power
+-----
+
+Power is estimated at full rate on the assumed SRAM figures, 3 mW for each
+256x128 macro and 2 mW for each 256x64. These figures are assumptions, and
+every total built on them is an estimate.
+
+==============================  =================  ==========================
+item                            power              basis
+==============================  =================  ==========================
+16 tag macros (256x128)         48 mW              3 mW each, assumed
+4 replacement macros (256x64)   8 mW               2 mW each, assumed
+macros together                 56 mW (89 mA)      at 0.63 V
+logic                           from the workload  sign-off power analysis at
+                                run                the workload's activity
+==============================  =================  ==========================
+
+The macro rows draw about 2.1 W/mm2, the highest density in the block, and the
+block's supply mesh is sized for it.

@@ -1,0 +1,729 @@
+llc_tag plan
+============
+
+``llc_tag`` is the tag and replacement pipeline of one 1 MB, 16-way slice of a
+non-inclusive last-level cache, built flat in ASAP7 at 800 MHz. It takes core
+requests from the mesh stop and L2 victims from the core tile, looks each
+operation (op) up in one of four tag banks, keeps the replacement and bypass
+state of every set, and gives every op exactly one response and at most one
+data-array command. Lines enter the cache only as L2 victims. The tag data
+never leaves the block, because each bank compares its own ways.
+
+The design holds about 48,000 cells and 20 SRAM macros. Sixteen
+``fakeram_256x128`` macros hold the tags and four ``fakeram_256x64`` macros hold
+the replacement words. At most one op issues per cycle, and the response to a
+request is at the port six cycles after the request, for every bank.
+
+Ports, bit maps, registers and ordering rules are specified in Interface of
+llc_tag. This plan gives the implementation that follows from it. Where the two
+differ, the interface specification is binding.
+
+Units
+-----
+
+Each bank has its own lookup, compare and update logic. The queues, the
+arbiter, the predictor state, the outputs and the configuration logic are
+central.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 10 12
+
+   * - unit
+     - modules
+     - instances
+     - cells
+   * - request and L2-victim queues, arbiter, same-set hazard check
+     - ``llc_req_queue``, ``llc_vic_queue``, ``llc_arbiter``
+     - 1 each
+     - 9,000
+   * - bank lookup: 16-way compare, parity, capture and merge
+     - ``llc_bank`` with ``llc_tag_compare``
+     - 4
+     - 24,000
+   * - victim search, aging and insertion, leader sets, 10-bit selector
+     - ``llc_repl_update`` in each bank, ``llc_repl_select`` central
+     - 4 + 1
+     - 500 with the predictor
+   * - bypass predictor with LFSR
+     - ``llc_bypass``
+     - 1
+     -
+   * - response and data-array command outputs
+     - ``llc_out`` with two ``llc_fifo``
+     - 1
+     - 2,500
+   * - AXI4-Lite configuration and event counters
+     - ``llc_cfg`` (``clk_cfg``), ``llc_counters`` (``clk_core``)
+     - 1 each
+     - 6,000
+   * - top and wrappers
+     - ``llc_tag``, ``sram_tag``, ``sram_repl``, ``clock_gate``, ``reset_sync``
+     -
+     - 1,000
+
+The cell counts are estimates at 24 request-queue entries, before scan, clock
+tree and repair. They add up to about 43,000 cells with about 7,700
+flip-flops. The request queue depth is the parameter ``REQ_QUEUE_DEPTH``, from
+16 to 32 with a default of 24. It is set once, from the cell count of the first
+synthesis, to the depth that comes nearest to 48,000 cells. The depths tried
+and the counts they gave are kept in the run records.
+
+Every SRAM, clock gate and synchronizer is reached through its wrapper.
+``sram_tag`` and ``sram_repl`` hold the macro's chip enable off while
+``scan_en`` is high. ``clock_gate`` wraps ``ICGx1_ASAP7_75t_R``. ``reset_sync``
+is the two-flop reset synchronizer described under Resets.
+
+Geometry and memories
+---------------------
+
+A line is 64 bytes and a physical address 43 bits. The set is ``addr[15:6]``.
+Its low two bits select the bank and its high eight bits the macro row, so each
+bank holds 256 sets (Interface of llc_tag, section Addresses and geometry).
+
+=====================  ========  =====  ==============  ============================================
+macro                  per bank  total  size (um)       one row holds
+=====================  ========  =====  ==============  ============================================
+``fakeram_256x128``    4         16     16.72 x 84      ways 4m to 4m+3 of one set in tag macro m
+``fakeram_256x64``     1         4      16.72 x 42      the replacement word of one set
+=====================  ========  =====  ==============  ============================================
+
+A tag entry is 32 bits.
+
+=========  ==============================================================
+bits       field
+=========  ==============================================================
+``26:0``   tag, ``addr[42:16]``
+``29:27``  state ``{shared, dirty, valid}``
+``31:30``  parity, as defined in Interface of llc_tag, section Parity
+=========  ==============================================================
+
+Way w of a set is in tag macro w/4 of its bank (integer division), at bits
+32(w mod 4)+31 down to 32(w mod 4) of the row. The two macros of a
+face-to-face pair hold eight consecutive ways (0 to 7, or 8 to 15), so the
+compare logic in each channel handles eight ways.
+
+The replacement word is 64 bits.
+
+=========  ==============================================================
+bits       field
+=========  ==============================================================
+``31:0``   re-reference values of ways 0 to 15, two bits each, way w at
+           bits 2w+1 down to 2w
+``47:32``  tracker competitor tag, tag bits 15:0 of the bypassed victim
+``51:48``  tracker competitor way
+``52``     tracker status ``armed``
+``53``     tracker status ``kept``
+``63:54``  zero
+=========  ==============================================================
+
+The macros have no write mask, and their read data is defined only in the
+cycle after a read. Every op therefore captures its set's four tag rows and its
+replacement word in flip-flops at R, and every write is a whole row merged
+from that capture. Only the macros whose row changes are written.
+
+Pipeline
+--------
+
+The request is on the port in cycle 0. Each stage ends at the clock edge given
+in the table.
+
+=====  ====  ============================  ====================================================
+stage  edge  place                         work
+=====  ====  ============================  ====================================================
+Q      E1    band, south middle for        The op is written into a free queue entry, with its
+             requests, west for victims    wait-for masks.
+A      E2    band, middle                  The oldest eligible op is chosen, its credits are
+                                           taken, and it is loaded into the issue register.
+T      E3    middle to the bank            The op travels to its bank. The bank's five macros
+                                           capture the read address.
+R      E4    bank channels                 The 16 ways are compared and checked for parity.
+                                           The tag rows and the replacement word are captured.
+U      E5    band, beside the bank's       The replacement word is updated, a victim chosen,
+             replacement macro             the bypass drawn and the tracker updated. The merged
+                                           rows are written to the macros and the bank result
+                                           register is loaded.
+O      E6    bank to the edges             The response and the command are formatted into the
+                                           response and command FIFOs, whose head registers
+                                           drive the ports.
+=====  ====  ============================  ====================================================
+
+The response is valid in cycle 6, which meets the 6-cycle bound with no stage
+to spare. T is a whole cycle of transport, and O a whole cycle from the bank
+to the edges, so the farthest bank costs no extra stage. Only the op's hit way,
+state and victim data leave a bank.
+
+Bank slots
+~~~~~~~~~~
+
+An op issued at edge k reads its bank at k+1 and writes it at k+3. Every op
+reserves that write slot, whether or not it writes, so a bank that took an op
+at k takes none at k+2. No op stalls after issue.
+
+Same-set rule
+~~~~~~~~~~~~~
+
+Tag writers are the ops whose opcode can change an entry: ``RD_UNIQUE``,
+``CLEAN_INVALID``, ``MAKE_INVALID`` and every L2 victim (Interface of llc_tag,
+section Requests). No op, a shared read included, issues at k+1 after a tag
+writer to the same set issued at k, because it would read the row at k+2,
+before the write at k+3. At k+2 the bank is blocked by its slot, so the next
+op to that set reads the written row at k+4 or later.
+
+Arrival order and wait-for masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ops to one set issue in the order in which they arrived, across both queues. A
+request and a victim that arrive at the same edge count the victim as older.
+The order is kept by masks that each entry records when it is written:
+
+* A request records which valid victim-queue entries, and a victim arriving at
+  the same edge, hold its set.
+* A victim records which valid request-queue entries hold its set.
+* A request also records which older request-queue entries hold its set. A
+  request is not eligible while any of them is still queued, whatever that
+  entry waits for. Oldest-eligible-first alone is not enough, because an older
+  entry can wait for a command credit that a younger one does not need.
+
+A mask bit clears when the entry it names issues. Victims issue strictly in
+arrival order. Every wait points to an older op, so the waits cannot form a
+cycle.
+
+An op is eligible in A when its entry is valid (for a victim, the head of its
+queue), all its mask bits are clear, its bank is not blocked by a slot, no tag writer to the same set issued in
+the previous cycle, and its credits are free.
+
+Forwarding
+~~~~~~~~~~
+
+The only op that can read a stale replacement word is one issued at k+1 to the
+set of a non-writer issued at k. A set-equality bit is computed at issue and
+travels with the op. In U the op then takes the replacement word from the
+previous op's U result register instead of its own capture. Both updates are
+computed in parallel and the set-equality bit selects between them last, so
+the loop from the U result register through the update and back closes in one
+cycle at the slow corner.
+
+A non-writer can still write tags, because it repairs any way that fails
+parity. With the word, the next op therefore receives a 16-bit mask of the
+ways that the previous op invalidated. It treats those ways as invalid
+whatever its own parity check setting, writes them invalid in its own merge,
+and does not count them again.
+
+Credits
+~~~~~~~
+
+The arbiter issues an op only while the response FIFO has a free credit and,
+if the op's opcode can send a command, while the command FIFO has one. Every
+op but ``MAKE_INVALID``, ``LOOKUP`` and the reserved opcodes can send a
+command, victims included. A credit is taken at issue and returned when the
+FIFO word leaves the port. Both FIFOs hold 8 words.
+
+Arbitration
+~~~~~~~~~~~
+
+The request queue offers its oldest eligible entry and the victim queue its
+head, if eligible. When only one offers, it is granted. When both offer:
+
+* While the victim queue holds more than 12 of its 16 entries, the victim is
+  granted.
+* Otherwise the grant alternates. The queue that was not granted last is
+  granted.
+* Consecutive victim grants made while a request was eligible are counted. A
+  request grant, or a victim grant with no request eligible, clears the count.
+  When it reaches three, an eligible request is granted ahead of the victim
+  even while the victim queue is over three quarters full.
+
+Global state order
+~~~~~~~~~~~~~~~~~~
+
+The selector, the bypass exponent and the LFSR are read and updated in U.
+Exactly one op is in U in any cycle, so these change in issue order, and the
+reference model applies ops one at a time in that order. An AXI4-Lite write to
+one of them wins over an update by an op at the same edge.
+
+Replacement and bypass
+----------------------
+
+Replacement is two-bit re-reference interval prediction with set dueling
+between static and bimodal insertion, after "RETROSPECTIVE: High Performance
+Cache Replacement Using Re-Reference Interval Prediction (RRIP)", sections
+II.B to II.D. The bypass predictor follows "Cache Replacement Using
+Re-reference Interval Prediction with Adaptive Bypassing (RRIPAB)", section
+Adaptive Bypassing. Set dueling runs on leader sets in the cache itself, so
+there is no auxiliary tag directory. The rules, limits and reset values are
+given in Interface of llc_tag, sections Replacement and Bypass.
+
+``llc_repl_update`` does the per-op work in U for its bank. It sets a hit
+way's value to 0, finds the victim (the lowest invalid way, else the lowest way
+holding the largest value), ages the set, applies the insertion value, checks
+and updates the tracker, and merges the new entry into the captured row. Leader
+sets are decoded from the set index. ``llc_repl_select`` holds the selector and
+gives the op in U its insertion policy. ``llc_bypass`` holds the exponent and
+the LFSR and gives the op in U its two draws, from disjoint LFSR fields. The
+op returns its events (leader miss, effective or ineffective bypass, draw used)
+at the edge that ends U.
+
+Initialization
+--------------
+
+After each core reset a sequencer in ``llc_arbiter`` writes every row of every
+macro, one row per cycle in all banks at once, for 256 cycles. Tag rows are
+written as zero, which is invalid with good parity. Replacement words are
+written as ``64'h0000_0000_FFFF_FFFF``, every value 3 with the tracker cleared.
+``req_ready`` and ``vic_ready`` stay low until the sweep ends, and
+``STATUS[0]`` then reads 1.
+
+Clocks
+------
+
+``clk_core`` runs at 800 MHz (1.25 ns) and ``clk_cfg`` at 400 MHz (2.5 ns).
+Both come from one source, and every rising edge of ``clk_cfg`` is aligned with
+every other rising edge of ``clk_core``. The two are timed together as related
+clocks, with no clock groups, and every transfer between them is an ordinary
+synchronous path. Setup uncertainty is 38 ps and hold uncertainty 8 ps. On
+paths that cross between the two clocks, in both directions, the constraints
+add 20 ps to both, which is the skew allowed between the two clock pins
+(Integration notes, section Clocks).
+
+A ``clk_core`` edge that coincides with a ``clk_cfg`` edge is called a shared
+edge here. A signal launched by ``clk_cfg`` is seen at two ``clk_core`` edges,
+and a one-cycle ``clk_core`` pulse can fall between two ``clk_cfg`` edges. Both
+cases are handled by the phase of ``clk_cfg``, which the core derives as
+follows:
+
+* A toggle flip-flop in ``clk_cfg`` inverts at every ``clk_cfg`` edge. A
+  flip-flop in ``clk_core`` samples it at every ``clk_core`` edge. The two
+  differ during the ``clk_core`` cycle that begins at a shared edge.
+* A command from ``clk_cfg`` (a register write, a parity injection, a seed
+  load) acts at the ``clk_core`` edge that ends that cycle, 1.25 ns after the
+  ``clk_cfg`` edge at which the write was accepted. It acts exactly once.
+* A value or event from ``clk_core`` is held until the next shared edge has
+  sampled it, so a ``clk_cfg`` edge sees it exactly once.
+
+The toggle is reset by the configuration reset. While it is held, the core
+sees no phase and acts on no command, which is harmless because the AXI4-Lite
+port accepts nothing then.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous inputs. Each has a
+``reset_sync`` in its own domain: two flip-flops without asynchronous clear,
+so the internal reset both asserts and releases on a clock edge, the second
+rising edge after the input changes. An asynchronous clear would change flops
+and port readies between clock edges, inside the setup window of flops that
+are still running in the other domain or in a neighbour that samples the
+ports. Both edges of the internal reset are therefore clock edges. The four
+synchronizer flops stay out of the scan chains. The path from each reset
+input to its first stage is bounded in the constraints by a maximum delay and
+has no hold check, because the input is asynchronous.
+
+The synchronized reset of a domain gates every ready and valid of that
+domain's ports directly, after the port flip-flop, so no transfer is accepted
+or offered while it is high. It is
+also the synchronous reset of every control flip-flop. Payload registers
+(queue entries, captured rows, FIFO words) have no reset, since every output's
+data is qualified by its valid. Every ``clock_gate`` has its domain's reset
+ORed into its enable, so gated control flops are clocked during reset.
+
+Where one domain's reset is used in the other, it is first registered in that
+domain. The core reset is registered into ``clk_cfg``, where it holds the
+AXI4-Lite readies low and drops an access in progress, because the
+configuration registers live in both domains. A reset is held for at least
+four cycles of its clock with the clock running. What each reset alone does
+at every port is given in Interface of llc_tag, section Resets.
+
+Modes
+-----
+
+The block has two modes, each with its own constraints, arranged by clock and
+interface.
+
+=======  ===========  ============  ===========  ==========================================
+mode     ``scan_en``  ``clk_core``  ``clk_cfg``  port budgets
+=======  ===========  ============  ===========  ==========================================
+func     0            1.25 ns       2.5 ns       per edge, as in the interface specification
+shift    1            10 ns         10 ns        3.0 ns on the scan ports
+=======  ===========  ============  ===========  ==========================================
+
+The sign-off constraints hold ``scan_en`` by case analysis in each mode. The
+flow's own constraints leave it free, so that shift paths get hold repair
+during implementation.
+
+Scan
+----
+
+The design has full scan with 16 chains, stitched after placement. Chains 0
+to 14 are on ``clk_core`` and chain 15 on ``clk_cfg``. No chain mixes clocks,
+and none ends on a synchronizer's first stage. The four synchronizer flops are
+left out of the chains. The core flops are split evenly, about 500 to a chain.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells with the test enable on
+``scan_en``, so every gated flop shifts. They gate the queue entries, the bank
+capture registers, the counters and the FIFOs. The macro chip enables are held
+off while ``scan_en`` is high, so shifting never reads or writes a macro.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.25 times as tall as it is wide, at 53% starting
+utilization of the core by standard cells and macros. The first cut, derived
+under Sizes and margins, is 217.3 x 271.6 um. The outline is recomputed from
+the cell area of the first synthesis and is frozen at RTL freeze. The frozen
+figure is entered in this section at that point and joins the specification's
+limits.
+
+Macro rows
+~~~~~~~~~~
+
+The tag macros stand in two rows of eight, flush with the south and north
+edges. Banks 0 and 1 form the south row (west and east), banks 2 and 3 the
+north row. Within a bank the four macros are two face-to-face pairs around a
+pin channel, which holds that pair's compare, parity, capture and merge logic.
+The end macros sit on the core edge, and the two banks of a row meet back to
+back with a 4 um gap between them. Each channel is about 19.9 um wide at the
+first cut (see Sizes and margins).
+
+=====  =========  ===========================  ===================================
+row    banks      orientations, west to east   pin edges
+=====  =========  ===========================  ===================================
+south  0, 1       MY, R0, MY, R0 in each bank  address and control ends to the north
+north  2, 3       R180, MX, R180, MX in each   address and control ends to the south
+                  bank
+=====  =========  ===========================  ===================================
+
+Every macro therefore has its pins facing its pair's channel and its address
+and control pins at the end nearer the central band. Bank 3 sits 27 um below
+the north edge, clear of the 25 x 25 um keep-out at the northeast corner,
+which is a placement blockage and a routing blockage on M1 to M7. The whole
+bank moves, so its two pairs and channels stay aligned. The strip above bank
+3, west of the keep-out, is open to standard cells.
+
+Band
+~~~~
+
+The band between the rows is about 104 um tall on the west side and 77 um on
+the east, below bank 3. It holds the four replacement macros and the central
+logic.
+
+* Each replacement macro stands in the band against its own bank's row, near
+  the middle of the bank, with its pins toward that bank's U logic. South ones
+  are R0 or MY, north ones MX or R180, so their address and control ends face
+  the middle of the band. The east band is shorter than two replacement
+  macros one above the other (84 um), so the macros of banks 1 and 3 are
+  offset from each other by at least a macro width.
+* Each bank's U logic and result register sit beside its replacement macro.
+* The request queue and the response FIFO sit at the south middle, near the
+  mesh-stop pins.
+* The victim queue sits to the west, near the victim pins.
+* The arbiter, the issue register, the selector and the bypass predictor sit
+  in the middle.
+* The configuration logic and the counters sit to the east.
+* The command FIFO sits at the north middle, below the data-array pins.
+
+Pins
+~~~~
+
+Pin order is given in Interface of llc_tag, section Pin order. The mesh-stop
+ports and ``clk_core`` are on the south edge, the data-array ports on the
+north, the victim ports on the west, and ``clk_cfg``, ``rst_cfg_n``,
+AXI4-Lite and scan on the east. The ``clk_core`` pin stands at the middle of
+the south edge, where its tree starts, and the data-array pins are centred on
+the gap between banks 2 and 3.
+
+======  ====  ================  ================================================
+edge    pins  layers            note
+======  ====  ================  ================================================
+south   166   M5, M7            over the south row, which covers the whole edge
+north   26    M5, M7            centred on the gap between banks 2 and 3
+west    66    M4, M6            in the band between the rows
+east    141   M4, M6            below the keep-out, M6 only beside the macros
+======  ====  ================  ================================================
+
+The macros block M1 to M4 only, so port wires cross the macro rows on M5 to M7.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. The power grid shares M1, M2, M5 and M6 with them
+and has M8 and M9 to itself. It has rails on M1 and M2 along the standard cell rows, straps on M5 and M6, and a
+mesh on M8 and M9 with the block's supply pins on M9. M5 straps also run over
+every macro to reach its M4 supply pins. Via stacks join M6 to M8. The M8 and
+M9 straps over the macro rows are sized for the highest current density (see
+Sizes and margins). The static drop is judged at the workload's power with
+the mesh fed at points on M9 that stand for the chip's bumps over the block,
+not along every strap.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``clk_core`` tree starts at the middle of the south edge and runs a trunk
+north over the gap between banks 0 and 1 to the centre of the band. From there
+it fans out to leaf clusters. The macros' clock pins are on the same leaves as
+their bank's capture and merge registers, which keeps skew small on the R and
+U paths and at the macro hold checks. Clock wires use M5 and M6 at double width
+and double spacing.
+
+``clk_cfg`` enters on the east edge. Its tree is delayed to the insertion delay
+of the ``clk_core`` tree, so that the paths between the two clocks see little
+skew inside the block.
+
+Sizes and margins
+-----------------
+
+The main sizes and margins are derived below. Every figure that rests on the
+SRAM macros uses the kit's typical-only fakeram view and is an estimate.
+
+Core area
+~~~~~~~~~
+
+::
+
+   macro area  = 16 x 16.72 x 84 + 4 x 16.72 x 42
+               = 22,471.7 + 2,809.0 = 25,280.6 um2
+   core area   = (macro area + cell area) / 0.53
+               = (25,280.6 + 6,000) / 0.53 = 59,020 um2
+   width W     = sqrt(59,020 / 1.25) = 217.3 um
+   height      = 1.25 W = 271.6 um
+
+The cell area of about 6,000 um2 is the plan's estimate (48,000 cells at about
+0.125 um2). The macros alone take 43% of this core. The frozen outline is
+computed the same way from the first synthesis and is given in the Outline
+section at RTL freeze.
+
+Channel width
+~~~~~~~~~~~~~
+
+Eight macros take 8 x 16.72 = 133.76 um of a row, which leaves four channels
+and the gap between the banks.
+
+::
+
+   channel = (W - 133.76) / 4 - margin
+           = (217.3 - 133.76) / 4 - 1 = 20.9 - 1 = 19.9 um
+
+The margin of 1 um per channel makes up the 4 um gap where the two banks of a
+row meet. The channel width is derived again from the frozen width, and is
+19 to 20 um for any width near the first cut. A channel of 21 um would need
+133.76 + 4 x 21 = 217.76 um, more than the core.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+The period is 1,250 ps at SS (0.63 V, 100 C). The figures used are:
+
+=====================================  ========================================
+item                                   value at SS
+=====================================  ========================================
+setup uncertainty                      38 ps
+derate, cells and wires                5%, early and late
+flip-flop clock to output              100 ps, 105 ps derated (``DFFHQNx1``)
+flip-flop setup                        25 ps
+macro clock to output                  218 ps, 240 ps with the 10% derate for a
+                                       typical-only view (estimate)
+macro setup                            50 ps, about 55 ps derated (estimate)
+clock allowance                        30 ps for skew and derate on the
+                                       unshared part of the tree
+=====================================  ========================================
+
+A budget is the data path as timed, from the launching clock pin to the
+capture pin, with the launch delay and the derate included. It adds up inside
+the period when budget + capture setup + 38 + 30 is at most 1,250 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 10 8 10 10
+
+   * - stage
+     - made of (ps)
+     - budget
+     - setup
+     - total
+     - margin
+   * - A, select and issue
+     - 105 launch, 795 logic
+     - 900
+     - 25
+     - 993
+     - 257
+   * - T, issue register to the farthest macro pin
+     - 105 launch, about 150 buffers and 150 um of wire, 95 spare
+     - 350
+     - 55
+     - 473
+     - 777
+   * - R, macro read, compare, parity, capture
+     - 240 macro, 660 logic
+     - 900
+     - 25
+     - 993
+     - 257
+   * - U, forwarding loop to the U result register
+     - 105 launch, 895 logic
+     - 1,000
+     - 25
+     - 1,093
+     - 157
+   * - U, to the macro write pins
+     - 105 launch, 895 logic
+     - 1,000
+     - 55
+     - 1,123
+     - 127
+   * - O, bank result to port register
+     - 105 launch, 495 logic and wire
+     - 600
+     - 25
+     - 693
+     - 557
+   * - mesh input to queue entry
+     - 500 outside, about 600 inside
+     - 1,100
+     - 25
+     - 1,193
+     - 57
+
+The wire of T is estimated on M5 and M6 at about 16 ohm/um and 0.17 fF/um.
+Over 150 um that is 2.4 kOhm and 26 fF, about 31 ps of wire (0.5 RC) and
+about 30 ps more for the driver. With three buffer stages of about 25 ps, T's
+buffers and wire take about 140 ps, 150 ps derated. The farthest macro pins are those of the corner macros, about 150 um
+from the issue register in the middle of the band.
+
+T cannot share a cycle with A. The two together would need 105 + 795 + 245 +
+55 + 38 + 30 = 1,268 ps, more than the period. As whole stages both leave room,
+and the farthest bank is reported with its slack in every run record.
+
+Other ports have the same structure. The inside share left to the block is
+the period less the outside budget, 38 ps uncertainty and the 30 ps clock
+allowance, and for an input also less 25 ps of setup.
+
+=====  ========  =======  ==============  ===============
+edge   period    outside  inside, input   inside, output
+=====  ========  =======  ==============  ===============
+south  1,250 ps  500 ps   657 ps          682 ps
+north  1,250 ps  440 ps   717 ps          742 ps
+west   1,250 ps  680 ps   477 ps          502 ps
+east   2,500 ps  1.1 ns   1,307 ps        1,332 ps
+=====  ========  =======  ==============  ===============
+
+SLVT cells are used only where a path needs them and stay at most 35% of the
+cells.
+
+Hold at the macro pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fakeram view gives a hold time of 50 ps on every input pin (an estimate).
+With 8 ps of hold uncertainty and a 10 ps allowance for the skew between a
+macro's clock pin and its registers on the same leaf, a path to a macro pin
+needs at least 68 ps at FF. The shortest path, a capture or merge register
+straight to a write data pin, has about 42 ps of clock to output at FF, 40 ps
+with the 5% early derate, and a few ps of wire. It is short by up to 28 ps.
+
+A hold buffer (``HB1xp67_ASAP7_75t_R``) driving a 5 fF macro pin adds about
+35 ps at FF, 33 ps with the early derate, so one buffer in front of each short
+pin closes it, and a second one covers a larger skew. The macros have about
+2,500 input pins:
+
+::
+
+   16 x (8 address + 128 data + write enable + chip enable) = 2,208
+    4 x (8 address +  64 data + write enable + chip enable) =   296
+                                                              2,504
+
+Two buffers on every pin, 5,000 buffers of 0.058 um2, take about 290 um2.
+They are budgeted beside the pins, in the channels (about 36 um2 each) and next
+to the replacement macros. If the 10% typical-view derate is also applied to
+the hold check, the need grows by 5 ps to 33 ps, which one buffer just meets
+and two meet with room.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop is limited to 3% of the supply on each rail at SS.
+
+::
+
+   budget         = 0.03 x 0.63 V = 18.9 mV per rail
+   macro power    = 16 x 3 mW + 4 x 2 mW = 56 mW (estimate)
+   macro current  = 56 mW / 0.63 V = 89 mA
+   tag macro      = 3 mW / (16.72 x 84 um2) = 2.1 W/mm2, 4.8 mA each
+   replacement    = 2 mW / (16.72 x 42 um2) = 2.8 W/mm2, 3.2 mA each
+
+The macro figures rest on the assumed SRAM power (3 mW for each 256x128 macro
+and 2 mW for each 256x64 at full rate) and are estimates. The logic's power is
+added from the workload run. The macro rows draw about 2.1 W/mm2, more than
+twice the block's average from the macros alone (56 mW over 0.059 mm2, 0.95
+W/mm2), so the M8 and M9 straps over the rows are wider or closer than over the
+band. The mesh is fed at points on M9 that model the chip's bumps, and the
+drop check at SS, at the workload's power, confirms the sizes.
+
+Latency and lookup rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A request on the port in cycle 0 is accepted at E1, issued at E2, reads its
+bank at E3, is compared at E4, written at E5 and formatted at E6, so its
+response is valid in cycle 6. That is the 6-cycle bound, for every bank, with
+no stage to spare.
+
+With an op issued every cycle, exactly one bank in four is blocked by its
+slot. If n requests on random sets wait, issue fails in a cycle only when all n
+map to the blocked bank, with probability (1/4)^n: 6% for n = 2 and 0.4% for
+n = 4. A request offered every cycle keeps the queue nearly full, and at 24
+waiting entries (1/4)^24 is negligible. A same-set stall needs the next candidate to share one of 1,024 sets
+with the op just issued, and another entry is almost always eligible. Issue
+therefore runs at about one op per cycle, against 0.85 required at 24 entries
+and 0.75 at 16.
+
+Credits never slow issue when the outputs are always ready. An op takes its
+response credit at E2 and its response enters the FIFO at E6, so at most four
+ops hold credits in flight. With ``rsp_ready`` high the FIFO holds at most one
+word, so at most 5 of the 8 credits are in use. The command FIFO is the same.
+
+Verification
+------------
+
+The testbench is self-checking against the reference model, which applies ops
+one at a time in issue order. It follows issue order from the response stream.
+Its runs are:
+
+=========================  =====================================================
+run                        checks
+=========================  =====================================================
+``+test=workload``         a request every cycle on uniformly random sets,
+                           ``FIGURE lookups_per_cycle`` of at least 0.85, and
+                           the activity for power
+``+test=latency``          one request to each bank on an idle pipeline,
+                           ``FIGURE latency_cycles`` of at most 6
+``+test=sameset``          every pair of op kinds back to back on one set, at
+                           distances of one to three cycles
+``+test=order``            a victim and a request of one line in either order,
+                           in the same and following cycles, and same-set
+                           requests while command credits run out
+``+test=replace``          victim choice, aging, insertion values, leader sets
+                           and the selector over a long run
+``+test=bypass``           bypass rates, the tracker, effective and ineffective
+                           bypasses, the exponent's limits and the LFSR
+``+test=parity``           injected errors, a failing dirty way in a full set,
+                           and a same-set op at k+1 with the check toggled
+``+test=backpressure``     long stretches of ``rsp_ready`` and ``dac_ready``
+                           low with dirty evictions and bypasses, one response
+                           for every op
+``+test=reset_core``       a core reset alone in mid-traffic and between edges,
+                           AXI4-Lite accesses during it, and an access in the
+                           first cycle after it ends
+``+test=reset_cfg``        the same for a configuration reset alone
+``+test=axi``              every register, write and read timing against the
+                           ``clk_cfg`` phase, seed load and injection applied once
+``+test=fairness``         a bank-rotating victim stream above three quarters
+                           with a request waiting
+=========================  =====================================================
+
+``make model`` runs two Murphi models outside CI: ``model/llc_messages.m``, of
+the messages against the line states, and ``model/llc_pipeline.m``, of the set
+pipeline cycle by cycle with its bank slots, same-set stall, wait-for masks and
+forwarding. Their properties, sizes and what they leave out are given in Model
+checking of llc_tag.
