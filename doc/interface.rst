@@ -205,6 +205,13 @@ address is that way's tag and the set), and when a dirty victim is bypassed
 (the address is the victim's own). The data-array command has no room for an
 address, so the response carries it.
 
+A response is not offered while the command FIFO still holds an
+``EVICT_FILL``, ``BYPASS`` or ``WRITEBACK`` of an op issued before it. A
+requester that misses and then reads memory therefore never overtakes a
+memory write that the block has ordered. ``READ`` and ``FILL`` hold no
+response back, and an op's own command does not hold its own response, so the
+6-cycle bound is unchanged.
+
 Data-array commands
 -------------------
 
@@ -231,6 +238,10 @@ Codes 0, 6 and 7 are never sent. Commands leave in issue order, and each
 belongs to the op whose response has the same position among the ops that
 send a command.
 
+The data array performs commands in the order in which it accepts them, and a
+memory write made for a command is seen by every memory read issued after the
+command was accepted.
+
 Timing of an op
 ---------------
 
@@ -249,7 +260,9 @@ The rules below settle every case where two ops meet.
 * One set. Ops to the same set issue in the order in which they were
   accepted, across both queues. A request and a victim accepted at the same
   edge are ordered victim first. Each op's effect, response and command are
-  then as if the ops were applied one at a time in that order.
+  then as if the ops were applied one at a time in that order. The wait-for
+  masks of an op accepted at edge k cover the entries still queued after edge
+  k, so an entry that issues at edge k is not waited for.
 * One line in both queues. A victim and a request of the same line follow the
   rule above: a read accepted after a victim of its line sees the inserted
   or updated line.
@@ -272,10 +285,24 @@ The rules below settle every case where two ops meet.
   request is granted whatever the victim queue holds.
 * Credits. An op issues only while the response FIFO has room for it and, if
   its opcode can send a command (every op but ``MAKE_INVALID``,
-  ``LOOKUP`` and the reserved opcodes), while the command FIFO has room. Both FIFOs hold 8 words. An
-  op never stalls after it has issued.
+  ``LOOKUP`` and the reserved opcodes), while the command FIFO has room. Both
+  FIFOs hold 8 words. Room is counted from issue: an op holds its slots until
+  its words leave the FIFOs, and a command slot that it turns out not to need
+  is returned when the op leaves stage U. An op never stalls after it has
+  issued.
 * Global state. The selector, the bypass exponent and the LFSR change in
   issue order, one op at a time.
+
+The neighbours must keep these rules, which the block relies on:
+
+* A request sent after an L2 has given up a line reaches the block no earlier
+  than that victim.
+* A victim that sends a command keeps its L2 buffer until the data array has
+  read it. A victim that sends none (a clean update or a clean bypass)
+  releases its buffer with its response.
+* A requester that receives a ``RD_UNIQUE`` hit in state UD or SD owns the
+  dirty line and must write it back. A ``MAKE_INVALID`` hit on a dirty entry
+  drops the line, because its requester writes the whole line afterwards.
 
 The queues hold ``REQ_QUEUE_DEPTH`` requests (24) and 16 victims.
 ``req_ready`` is high when the request queue can take a request at the next
