@@ -13,6 +13,7 @@
     "rtl/llc_bank.v",
     "rtl/llc_repl_select.v",
     "rtl/llc_bypass.v",
+    "rtl/llc_fifo.v",
     "rtl/llc_out.v",
     "rtl/llc_cfg.v",
     "rtl/llc_counters.v",
@@ -31,7 +32,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=sameset", "+test=order", "+test=replace", "+test=bypass", "+test=parity", "+test=backpressure", "+test=reset_core", "+test=reset_cfg", "+test=axi", "+test=fairness"]
   },
   "spec": "doc/interface.rst",
   "model": "model/llc_ref.sv",

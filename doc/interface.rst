@@ -270,8 +270,9 @@ The rules below settle every case where two ops meet.
   responses follow their issue order. Requests are otherwise issued oldest
   eligible first, victims strictly in arrival order.
 * Same set back to back. No op issues in the cycle after a tag writer to the
-  same set. Any op may issue in the cycle after a non-writer to the same
-  set, and sees that op's replacement values and its parity repairs.
+  same set. Tag-writer status follows the opcode, so it holds on a miss
+  too. Any op may issue in the cycle after a non-writer to the same set, and
+  sees that op's replacement values and its parity repairs.
 * Bank slots. An op issued at edge k reads its bank at k+1 and writes it at
   k+3, so the bank takes no op issued at k+2.
 * Request queue order within a set. A request is not eligible while any
@@ -280,9 +281,8 @@ The rules below settle every case where two ops meet.
 * Queue arbitration. When both queues offer an eligible op and the victim
   queue holds at most 12 of its 16 entries, the queue not granted last is
   granted. While it holds more than 12, the victim wins. Victim grants made
-  while a request is eligible are counted, and a request grant, or a victim
-  grant with no request eligible, clears the count. At three, an eligible
-  request is granted whatever the victim queue holds.
+  while a request is eligible are counted until a request is granted. At
+  three, an eligible request is granted whatever the victim queue holds.
 * Credits. An op issues only while the response FIFO has room for it and, if
   its opcode can send a command (every op but ``MAKE_INVALID``,
   ``LOOKUP`` and the reserved opcodes), while the command FIFO has room. Both
@@ -304,7 +304,7 @@ The neighbours must keep these rules, which the block relies on:
   dirty line and must write it back. A ``MAKE_INVALID`` hit on a dirty entry
   drops the line, because its requester writes the whole line afterwards.
 
-The queues hold ``REQ_QUEUE_DEPTH`` requests (24) and 16 victims.
+The queues hold ``REQ_QUEUE_DEPTH`` requests (32) and 16 victims.
 ``req_ready`` is high when the request queue can take a request at the next
 edge; ``vic_ready`` likewise.
 
@@ -352,8 +352,8 @@ with leader sets taking the place of the auxiliary tag directory.
 * A demand request that misses, in a set whose armed tracker's competitor tag
   equals its tag bits 15:0, is an ineffective bypass: ``e`` rises by 1 and
   the tracker is cleared.
-* Any op that invalidates or replaces the competitor way clears ``kept``
-  and leaves ``armed``. A later bypass in the set re-arms the tracker.
+* Any op that invalidates, repairs or replaces the competitor way clears
+  ``kept`` and leaves ``armed``. A cleared tracker has all 22 bits zero. A later bypass in the set re-arms the tracker.
 * The LFSR is 32 bits, Fibonacci, ``next = {s[30:0], s[31]^s[21]^s[1]^s[0]}``,
   reset to ``32'h1D87_2B41``. It moves 32 steps at once after every victim
   that misses (inserted or bypassed), so no two draws share a bit. Both draws
@@ -373,12 +373,14 @@ line is dropped and never written back. The op writes that way invalid with
 good parity, sets the parity error bit of its response and adds the number of
 failed ways to the parity error counter. With ``CONTROL.parity`` at 0 the
 check is off, except for ways that the op right before it in the same set
-already repaired: those are always taken as invalid and are not counted
-again.
+already repaired: those are always taken as invalid, and are neither counted
+nor flagged in the response again.
 
 ``PARITY_INJECT`` arms a one-shot error. The next op that writes its own
 target way (an insert, a victim update, or an invalidation by a request)
-writes that entry with ``parity[0]`` inverted, and the register clears.
+writes that entry with ``parity[0]`` inverted, and the register clears. An
+invalidation writes an all-zero entry, so with the injection armed it writes
+``parity`` 01 and zeros.
 Initialization writes and parity repairs do not use it.
 
 Configuration registers
@@ -387,8 +389,12 @@ Configuration registers
 The AXI4-Lite port runs on ``clk_cfg``. It takes one write (address and data
 in the same transfer or in either order) and one read at a time. Accesses are
 32-bit words; ``wstrb`` selects the bytes written. An address with no
-register reads 0 and answers ``SLVERR`` (2); every other access answers
-``OKAY``.
+register, or one that is not word aligned, reads 0 and answers ``SLVERR``
+(2); every other access answers ``OKAY``. A write to a counter clears it
+whatever its data and strobes. A write to ``SELECTOR`` or ``LFSR`` merges
+the selected bytes, and the zero rule of ``LFSR`` applies to the merged
+value. ``EXPONENT`` clamps ``wdata[3:0]``, so a written 0 becomes 1. A write
+whose strobes select none of a register's bytes still counts as a write.
 
 =========  =================  ======  ===========  =======================================
 address    name               access  reset        contents
@@ -407,8 +413,10 @@ address    name               access  reset        contents
 ``LFSR``, ``PARITY_INJECT`` and the counters live in the ``clk_core``
 domain. A write to one of those acts on the ``clk_core`` edge 1.25 ns after
 the ``clk_cfg`` edge at which the write is accepted, and wins over an update
-by an op at that edge. A read returns the value at the ``clk_cfg`` edge at
-which the read is accepted. Ops sample ``CONTROL`` when they issue.
+by an op at that edge. A read returns the value held just before the
+``clk_cfg`` edge at which the read is accepted. ``CONTROL`` changes at the
+accepting ``clk_cfg`` edge, and ops sample it when they issue, so an op
+issued at that same edge gets the old value.
 
 ====  ==========================  =============================================
 n     counter                     counts

@@ -65,9 +65,9 @@ central.
 The cell counts are estimates at 24 request-queue entries, before scan, clock
 tree and repair. They add up to about 43,000 cells with about 7,700
 flip-flops. The request queue depth is the parameter ``REQ_QUEUE_DEPTH``, from
-16 to 32 with a default of 24. It is set once, from the cell count of the first
-synthesis, to the depth that comes nearest to 48,000 cells. The depths tried
-and the counts they gave are kept in the run records.
+16 to 32. It was set once, from the cell counts of the first synthesis, to the
+depth that comes nearest to 48,000 cells: 32 entries gave 48,446 cells, 24 gave
+42,665 and 16 gave 36,403. The run records keep these counts.
 
 Every SRAM, clock gate and synchronizer is reached through its wrapper.
 ``sram_tag`` and ``sram_repl`` hold the macro's chip enable off while
@@ -672,11 +672,11 @@ no stage to spare.
 With an op issued every cycle, exactly one bank in four is blocked by its
 slot. If n requests on random sets wait, issue fails in a cycle only when all n
 map to the blocked bank, with probability (1/4)^n: 6% for n = 2 and 0.4% for
-n = 4. A request offered every cycle keeps the queue nearly full, and at 24
-waiting entries (1/4)^24 is negligible. A same-set stall needs the next candidate to share one of 1,024 sets
+n = 4. A request offered every cycle keeps the queue nearly full, and at 32
+waiting entries (1/4)^32 is negligible. A same-set stall needs the next candidate to share one of 1,024 sets
 with the op just issued, and another entry is almost always eligible. Issue
 therefore runs at about one op per cycle, against 0.85 required at 24 entries
-and 0.75 at 16.
+or more and 0.75 at 16.
 
 Credits never slow issue when the outputs are always ready. An op takes its
 response credit at E2 and its response enters the FIFO at E6, so at most four
