@@ -1,5 +1,5 @@
 # sign-off and the checks that CI runs
-.PHONY: test test-function test-early lock signoff
+.PHONY: test test-function test-early lock
 
 SIGNOFF_OUT := build/signoff
 
@@ -12,4 +12,4 @@ test-function:
 test-early: ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-test: test-function test-early check-floorplan check-floorplan-fails
+test: test-function ci-layout

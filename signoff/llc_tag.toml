@@ -28,3 +28,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# clock and reset pins take the same driver as the interfaces
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+# functional ports keep their budgets while scan shifts
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "vic_*"
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3

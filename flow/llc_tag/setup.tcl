@@ -1,0 +1,86 @@
+set block llc_tag
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# synthesis
+set synth(vts) {LVT RVT SLVT}
+set synth(period) 1250
+set synth(driver) BUFx2_ASAP7_75t_L
+set synth(load) 3.0
+set synth(slvt_max) 0.35
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+
+# scan
+set scan(twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan(enable) scan_en
+set scan(reset_ports) {rst_core_n rst_cfg_n}
+
+# floorplan
+set floorplan(utilization) 0.53
+set floorplan(aspect) 1.25
+set floorplan(margin) 1.08
+set floorplan(channel_margin) 0.5
+set floorplan(halo) 1.08
+set floorplan(keepout) 25.0
+set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7}
+set floorplan(bank3_drop) 27.0
+set floorplan(tap_distance) 25
+set floorplan(pin_pitch) 0.384
+set floorplan(pin_length) 0.4
+set floorplan(pin_layers) {south {M5 M7} north {M5 M7} west {M4 M6} east {M4 M6}}
+
+# port groups by edge, in pin order (south and north from west to east, west and east from south to north)
+set floorplan(pins,south) {clk_core rst_core_n req_valid req_ready req_data rsp_valid rsp_ready rsp_data}
+set floorplan(pins,north) {dac_valid dac_ready dac_data}
+set floorplan(pins,west) {vic_valid vic_ready vic_data}
+set floorplan(pins,east) {
+  clk_cfg rst_cfg_n
+  cfg_awvalid cfg_awready cfg_awaddr
+  cfg_wvalid cfg_wready cfg_wdata cfg_wstrb
+  cfg_bvalid cfg_bready cfg_bresp
+  cfg_arvalid cfg_arready cfg_araddr
+  cfg_rvalid cfg_rready cfg_rdata cfg_rresp
+  scan_en scan_in scan_out
+}
+
+# power grid
+# M7 carries only the sparse straps that join M6 to the M8 mesh.
+set pdn(pin_layer) M9
+set pdn(rails) {M1 0.018 M2 0.018}
+set pdn(straps) {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.608 pitch 21.6 offset 2.0}
+  M8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+  M9 {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+}
+set pdn(connects) {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
+set pdn(cut_pitch) {M6 0.078 M8 0.114}
+set pdn(macro_halo) 1.0
+
+# placement
+set place(density) 0.60
+set place(padding) 1
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
+set place(setup_margin) 0
+
+# clock tree
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(wire_layer) M5
+set cts(hold_margin) 10
+
+# routing
+set route(min_layer) M2
+set route(max_layer) M7
+set route(min_clock_layer) M4
+set route(max_clock_layer) M7
+set route(adjustment) 0.25
+
+# path report, by instance path
+set report(issue) {^u_arbiter\.a_}
+set report(forward) {u_bank\.f_}
+set report(result) {u_bank\.result_}
+set report(port) {^u_out\.}
+
+# finishing
+set finish(fillers) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,124 @@
+# implementation flow, one database a stage
+.PHONY: synth floorplan pdn gplace place cts route final ci-place ci-layout check-floorplan check-floorplan-fails \
+	flow-clean FORCE
+
+REQ_QUEUE_DEPTH ?= 32
+THREADS ?= 8
+BUILD_DIR ?= build/$(BLOCK)
+RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+REPORTS := $(BUILD_DIR)/reports
+PLACED_ODB := $(BUILD_DIR)/3_1_gplace.odb
+
+SETUP := flow/$(BLOCK)/setup.tcl
+FLOW_SDC := flow/$(BLOCK)/$(BLOCK).sdc
+SDC_FILES := $(FLOW_SDC) constraints/$(BLOCK)_func.sdc
+OPENROAD_LIB := flow/lib/common.tcl flow/lib/kit.tcl flow/lib/settings.tcl
+
+export FLOW_DIR := $(CURDIR)/flow
+export BLOCK_DIR := $(CURDIR)/flow/$(BLOCK)
+export BLOCK_SETUP := $(CURDIR)/$(SETUP)
+export FLOW_SDC
+export REPORTS
+export THREADS
+export REQ_QUEUE_DEPTH
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_1_floorplan.odb
+pdn: $(BUILD_DIR)/2_2_pdn.odb
+gplace: $(BUILD_DIR)/3_1_gplace.odb
+place: $(BUILD_DIR)/3_2_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb
+
+FORCE:
+
+$(STAMPS) $(LOGS) $(REPORTS):
+	@mkdir -p $@
+
+# A stage reruns when the content of its inputs changes, never for their dates: each stamp holds the hashes
+# of a stage's inputs and is rewritten only when they differ.
+# $(call stamp,STAGE,INPUT FILES,SETTINGS,TOOL)
+define stamp
+$(STAMPS)/$(1).sha: $(2) FORCE | $(STAMPS)
+	@{ sha256sum $(2); tclsh flow/lib/settings.tcl $(SETUP) $(3); $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# $(call run_stage,STAGE,TOOL COMMAND); the log keeps the whole output and a failure shows its end
+define run_stage
+	@echo "$(1): running"
+	@start=$$(date +%s); \
+	if ! $(2) > $(LOGS)/$(1).log 2>&1; then tail -n 40 $(LOGS)/$(1).log; echo "$(1): FAILED, see $(LOGS)/$(1).log"; exit 1; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -h -E '^(floorplan|macro|scan|supply|constraints|$(1)|[a-z_]+: wns)' $(LOGS)/$(1).log || true; \
+	sed -i '/^$(1) /d' $(REPORTS)/runtime.txt 2>/dev/null || true; \
+	echo "$(1) $$seconds s" >> $(REPORTS)/runtime.txt; \
+	echo "$(1): done in $$seconds s"
+endef
+
+openroad = STAGE_IN=$(abspath $(BUILD_DIR)/$(1)) STAGE_OUT=$(abspath $@) openroad -no_init -exit
+YOSYS_VERSION = yosys -V
+OPENROAD_VERSION = openroad -version
+
+$(eval $(call stamp,synth,$(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl flow/lib/settings.tcl,block synth,echo depth $(REQ_QUEUE_DEPTH); $(YOSYS_VERSION)))
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha | $(LOGS) $(REPORTS)
+	$(call run_stage,synth,STAGE_OUT=$(abspath $@) WORK=$(abspath $(BUILD_DIR)) RTL_FILES="$(RTL_FILES)" \
+		yosys -c flow/lib/synth.tcl)
+	@cat $(REPORTS)/1_synth.rpt
+
+$(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(BLOCK)/floorplan.tcl \
+	$(OPENROAD_LIB) $(SDC_FILES),block threads synth scan floorplan,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha | $(BUILD_DIR)/1_synth.v
+	$(call run_stage,floorplan,$(call openroad,1_synth.v) flow/lib/floorplan.tcl)
+
+$(eval $(call stamp,pdn,$(BUILD_DIR)/2_1_floorplan.odb flow/lib/pdn.tcl $(OPENROAD_LIB),block threads pdn,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/2_2_pdn.odb: $(STAMPS)/pdn.sha | $(BUILD_DIR)/2_1_floorplan.odb
+	$(call run_stage,pdn,$(call openroad,2_1_floorplan.odb) flow/lib/pdn.tcl)
+
+$(eval $(call stamp,gplace,$(BUILD_DIR)/2_2_pdn.odb flow/lib/global_place.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/3_1_gplace.odb: $(STAMPS)/gplace.sha | $(BUILD_DIR)/2_2_pdn.odb
+	$(call run_stage,gplace,$(call openroad,2_2_pdn.odb) flow/lib/global_place.tcl)
+
+$(eval $(call stamp,place,$(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl flow/lib/report_paths.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place report,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha | $(BUILD_DIR)/3_1_gplace.odb
+	$(call run_stage,place,$(call openroad,3_1_gplace.odb) flow/lib/place.tcl)
+
+$(eval $(call stamp,cts,$(BUILD_DIR)/3_2_place.odb flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place cts,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha | $(BUILD_DIR)/3_2_place.odb
+	$(call run_stage,cts,$(call openroad,3_2_place.odb) flow/lib/cts.tcl)
+
+$(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place route,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,route,$(call openroad,4_cts.odb) flow/lib/route.tcl)
+
+$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place route finish,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_route.odb
+	$(call run_stage,final,$(call openroad,5_route.odb) flow/lib/finish.tcl)
+
+# CI: the flow through global placement with its checks, then the floorplan script and its failing case
+ci-place: $(PLACED_ODB)
+	@cat $(REPORTS)/runtime.txt
+
+ci-layout: test-early check-floorplan check-floorplan-fails
+
+check-floorplan: $(PLACED_ODB)
+	CHECK_DB=$(abspath $(PLACED_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the check must fail on a database with a macro moved into the keep-out
+check-floorplan-fails: $(PLACED_ODB)
+	@mkdir -p $(BUILD_DIR)/tests
+	CASE_IN=$(abspath $(PLACED_ODB)) CASE_OUT=$(abspath $(BUILD_DIR)/tests/keepout.odb) \
+		openroad -no_init -exit tests/cases/floorplan_keepout.tcl > $(BUILD_DIR)/tests/keepout_case.log 2>&1
+	@if CHECK_DB=$(abspath $(BUILD_DIR)/tests/keepout.odb) openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(BUILD_DIR)/tests/keepout_check.log 2>&1; then \
+		echo "check_floorplan passed a macro in the keep-out"; exit 1; fi
+	@grep -E '^(FAIL|PASS)' $(BUILD_DIR)/tests/keepout_check.log
+	@grep -q '^FAIL: keepout' $(BUILD_DIR)/tests/keepout_check.log
+	@echo "check_floorplan failed on the bad case, as it must"
+
+flow-clean:
+	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v
