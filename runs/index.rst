@@ -1,0 +1,54 @@
+Runs
+====
+
+Every run that decided something, in order. Slack figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates and 38 ps setup uncertainty, before
+the clock tree (ideal clocks). Area is standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01 synthesis at depths 16, 24, 32
+     - 4155bc6 RTL
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,686 / 6,595 / 7,488
+     - `r01_synthesis_depth`_
+   * - r02 placement at depth 24
+     - 4155bc6 RTL, depth 24
+     - detailed placement
+     - -2.4
+     - -24.2
+     - not run
+     - not run
+     - not run
+     - 6,595 (synthesis)
+     - `r02_place_depth24`_
+   * - r03 placement at depth 32
+     - 0d3e8bc
+     - detailed placement
+     - -37.4
+     - -5,186.5
+     - not run
+     - not run
+     - not run
+     - 7,587 (synthesis)
+     - `r03_place_depth32`_
+
+.. _r01_synthesis_depth: r01_synthesis_depth.rst
+.. _r02_place_depth24: r02_place_depth24.rst
+.. _r03_place_depth32: r03_place_depth32.rst
