@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements by reading it and working
 concrete cases through it step by step. The faults found, with their fixes,
 are listed below. Every fix is in the plan and, where it shows at the ports,
-in the interface specification. A row stays open until the test or run that
-covers it exists and passes.
+in the interface specification. A row stays open until every test or run
+that covers it exists and passes. The bench runs and models named here pass
+as of the README's commit; the sign-off checks named in the open rows have
+not been run on a routed layout yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ covers it exists and passes.
        response credit at issue. A victim's response gives its outcome and,
        when a dirty line leaves the cache, the line's address.
      - ``+test=backpressure``
-     - open
+     - closed
    * - R2
      - A request could pass an older victim of the same set. Victims V1 to V3
        are queued, dirty victim X of set S arrives at edge 1 and a read of X at
@@ -39,7 +41,7 @@ covers it exists and passes.
        wait-for masks recorded at enqueue. A victim and a request that arrive
        at the same edge count the victim as older.
      - ``+test=order``, order property of the pipeline model
-     - open
+     - closed
    * - R3
      - A shared read could issue in the cycle after a same-set tag writer and
        read the row before the write. An insert of X at k evicts clean Y from
@@ -48,7 +50,7 @@ covers it exists and passes.
      - No op, shared reads included, issues in the cycle after a tag writer to
        the same set.
      - ``+test=sameset``, pipeline model
-     - open
+     - closed
    * - R4
      - A way that failed parity could be chosen as a dirty victim and written
        back to an address built from its corrupt tag.
@@ -56,7 +58,7 @@ covers it exists and passes.
      - A way that fails parity counts as invalid in the victim search, is
        never written back, and is counted.
      - ``+test=parity``
-     - open
+     - closed
    * - R5
      - An op to the same set at k+1 after a shared read that repaired a parity
        error captured the corrupt row. With the check switched off between
@@ -67,7 +69,7 @@ covers it exists and passes.
        replacement word. The next op treats those ways as invalid, writes them
        invalid, and does not count them again.
      - ``+test=parity``
-     - open
+     - closed
    * - R6
      - Clock-gated control flops with a synchronous reset got no clock edge
        during reset, so counters and valid bits kept old or random values.
@@ -75,7 +77,7 @@ covers it exists and passes.
      - Every clock gate has its domain's reset ORed into its enable.
      - ``+test=reset_core`` with the counters non-zero, four-state simulation
        after reset
-     - open
+     - closed
    * - R7
      - The AXI4-Lite port accepted accesses to core-domain registers while
        only the core domain was in reset, and the writes were lost.
@@ -84,7 +86,7 @@ covers it exists and passes.
        core reset is registered into ``clk_cfg`` for this.
      - ``+test=reset_core``, with accesses during the reset and in the first
        cycle after it
-     - open
+     - closed
    * - R8
      - A registered ready stayed high at the edge where its domain entered
        reset, so a request was accepted as the logic was cleared, and lost.
@@ -96,7 +98,7 @@ covers it exists and passes.
        clock edge (R16).
      - ``+test=reset_core``, ``+test=reset_cfg``, with the reset asserted
        between edges and valid high on every input port
-     - open
+     - closed
    * - R9
      - Single-cycle pulses across the 2:1 clock boundary acted twice or not
        at all. A 2.5 ns ``clk_cfg`` pulse is seen at two ``clk_core`` edges, so
@@ -107,7 +109,7 @@ covers it exists and passes.
        A command from ``clk_cfg`` acts at one ``clk_core`` edge, and an event
        from ``clk_core`` is held until a ``clk_cfg`` edge has sampled it.
      - ``+test=axi``, ``+test=parity``
-     - open
+     - closed
    * - R10
      - The bypass draw and the 1-in-32 bimodal draw used the same low LFSR
        bits. For an exponent of 5 or less, a bimodal insert that was not
@@ -117,7 +119,7 @@ covers it exists and passes.
        bits 31:27), and the LFSR moves 32 steps for each op that draws. A seed
        of zero is replaced and a written exponent is clamped.
      - ``+test=replace``, ``+test=bypass``
-     - open
+     - closed
    * - R11
      - Two banks of four macros with 21 um channels need 217.76 um, more than
        the 217.3 um core that 53% utilization and an aspect of 1.25 give.
@@ -125,7 +127,7 @@ covers it exists and passes.
      - The channel width is derived from the frozen core width, (W - 133.76)/4
        less a margin, 19 to 20 um, with the end macros on the core edge.
      - floorplan run, CI floorplan check (``scripts/check_floorplan.tcl``)
-     - open
+     - closed
    * - R12
      - The static IR drop was to be judged at the typical corner, while every
        target is set at SS. A grid that misses 3% at SS could pass.
@@ -151,7 +153,7 @@ covers it exists and passes.
        ``REQ_QUEUE_DEPTH``, and the planned count is corrected from the first
        synthesis and reported.
      - run record of the first synthesis at each depth tried
-     - open
+     - closed
    * - R15
      - A younger request could pass an older one of the same set when command
        credits ran out. With ``dac_ready`` low, ``RD_SHARED`` of X (A) waits
@@ -161,7 +163,7 @@ covers it exists and passes.
      - A request is not eligible while any older request-queue entry holds
        the same set, whatever that entry waits for.
      - ``+test=order``, order property of the pipeline model
-     - open
+     - closed
    * - R16
      - An asynchronous reset assertion reached running flops and neighbours
        inside their setup window. When ``rst_core_n`` falls just before a
@@ -180,7 +182,7 @@ covers it exists and passes.
      - After three consecutive victim grants with a request eligible, the
        request is granted.
      - ``+test=fairness``
-     - open
+     - closed
    * - R18
      - There was no allowance for skew between the ``clk_core`` and
        ``clk_cfg`` pins on paths that cross between them. 300 ps of chip clock
