@@ -495,6 +495,11 @@ The cell area of about 6,000 um2 is the plan's estimate (48,000 cells at about
 computed the same way from the first synthesis and is given in the Outline
 section at RTL freeze.
 
+The synthesis at 32 entries (run r03) gave 7,587 um2 of cells, so the core
+is (25,280.6 + 7,587.1) / 0.53 = 62,015 um2, placed on the site grid as
+222.75 x 278.37 um (height over width 1.2497). This is the outline that the
+flow uses until RTL freeze.
+
 Channel width
 ~~~~~~~~~~~~~
 
@@ -508,7 +513,8 @@ and the gap between the banks.
 
 The margin of 1 um per channel makes up the 4 um gap where the two banks of a
 row meet. The channel width is derived again from the frozen width, and is
-19 to 20 um for any width near the first cut. A channel of 21 um would need
+19 to 20 um for any width near the first cut. At the width of run r03 the
+flow gives 21.7 um channels and a 2.2 um gap between the banks of a row. A channel of 21 um would need
 133.76 + 4 x 21 = 217.76 um, more than the core.
 
 Stage budgets
