@@ -338,7 +338,8 @@ The bypass predictor follows "Cache Replacement Using Re-reference Interval
 Prediction with Adaptive Bypassing (RRIPAB)", section Adaptive Bypassing,
 with leader sets taking the place of the auxiliary tag directory.
 
-* A victim that misses in a follower set with no invalid way is bypassed
+* A victim that misses in a follower set with no invalid way (a way that
+  fails parity counts as invalid) is bypassed
   with probability 2^-e: when ``CONTROL.bypass`` is 1 and the low ``e`` bits
   of LFSR bits 14:0 are all zero.
 * The exponent ``e`` is 4 bits, from 1 to 15, reset to 6. A written value
@@ -436,7 +437,10 @@ n     counter                     counts
 ====  ==========================  =============================================
 
 Counters are 32 bits and wrap. Each counts an op at the edge where the op's
-response enters the response FIFO.
+response enters the response FIFO (E6, one edge after its U stage).
+``WRITEBACKS`` counts victim responses whose writeback bit is set, so the
+``WRITEBACK`` command of a ``CLEAN_INVALID`` is not counted. Effective and
+ineffective bypasses are counted even when ``e`` is already at its limit.
 
 Resets
 ------

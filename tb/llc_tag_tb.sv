@@ -1901,6 +1901,32 @@ module llc_tag_tb;
         drain();
       end
 
+    // the victim is every way in turn, as the only way with the largest value, in every bank
+    begin
+      bit [9:0] sets [4];
+      write_register(ADDR_CONTROL, 32'h9);
+      for (int bank = 0; bank < 4; bank++) begin
+        sets[bank] = empty_follower(bank, 760);
+        fill_set(sets[bank], 1300, 16, 0);
+      end
+      for (int value = 2; value <= 3; value++) begin
+        write_register(ADDR_CONTROL, value == 3 ? 32'hA : 32'h9);
+        write_register(ADDR_LFSR, 32'hF800_0001);
+        for (int bank = 0; bank < 4; bank++)
+          for (int w = (value + bank) % 2; w < 16; w += 2) begin
+            set = sets[bank];
+            for (int k = 0; k < 16; k++)
+              void'(offer_request(OP_RD_SHARED, model.line_in_way(set, k), 0, 1, k));
+            void'(offer_request(OP_MAKE_INVALID, model.line_in_way(set, w), 0, 1, w));
+            drain();
+            void'(offer_victim(make_line(set, 1400 + 2 * w + 40 * value), 1'b0, 1'b0, 0, OUTCOME_INSERTED, w, 0));
+            drain();
+            probe_victim(make_line(set, 1401 + 2 * w + 40 * value), (w / 2 + bank) % 2 == 1, w, 0);
+            drain();
+          end
+      end
+    end
+
     // an insert into an invalid way ages nothing
     write_register(ADDR_CONTROL, 32'h9);
     for (int round = 0; round < 8; round++) begin
@@ -2072,6 +2098,33 @@ module llc_tag_tb;
     end
     set = 10'h1A3;
     bypass_tracker(set, 1'b0, way);
+
+    // the competitor is every way in turn, as the only way with the largest value, in every bank
+    write_register(ADDR_EXPONENT, 15);
+    for (int bank = 0; bank < 4; bank++) begin
+      bit [9:0] full;
+      full = empty_follower(bank, 200);
+      fill_set(full, 700, 16, 0);
+      for (int w = 0; w < 16; w++)
+        void'(offer_request(OP_RD_SHARED, make_line(full, 700 + w), 0, 1, w));
+      drain();
+      for (int w = 0; w < 16; w++) begin
+        void'(offer_request(OP_MAKE_INVALID, model.line_in_way(full, w), 0, 1, w));
+        drain();
+        void'(offer_victim(make_line(full, 800 + w), 1'b0, 1'b0, 0, OUTCOME_INSERTED, w));
+        drain();
+        write_register(ADDR_LFSR, 32'h1234_0000);
+        void'(offer_victim(make_line(full, 820 + w), 1'b0, 1'b0, 0, OUTCOME_BYPASSED));
+        drain();
+        if (model.tracker_way[full] != 4'(w))
+          fail("bench: model chose another competitor way");
+        demand(OP_RD_SHARED, full, make_line(full, 800 + w), (w + bank) % 2 == 1, 1, w);
+        drain();
+      end
+    end
+    expect_register(ADDR_COUNTERS + 4 * CNT_BYPASS_EFFECTIVE, 64 + 4, "effective bypasses on every competitor way");
+    expect_register(ADDR_EXPONENT, 1, "exponent after 64 effective bypasses");
+    write_register(ADDR_EXPONENT, 6);
 
     // a set with an invalid way never bypasses
     write_register(ADDR_LFSR, 32'h0);
