@@ -48,7 +48,18 @@ the clock tree (ideal clocks). Area is standard-cell area without macros.
      - not run
      - 7,587 (synthesis)
      - `r03_place_depth32`_
+   * - r04 first clock tree
+     - e1d7a5d
+     - clock tree with repair
+     - -69.9
+     - -528.7
+     - -31.3, not closed
+     - not run
+     - not run
+     - 7,587 (synthesis) +2.8% hold buffers
+     - `r04_cts_first`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
+.. _r04_cts_first: r04_cts_first.rst

@@ -17,21 +17,28 @@ keep-out at the northeast corner.
 ## Status
 
 Not signed off. The RTL, testbench, models, constraints and the flow through
-detailed placement are in place. The clock tree, routing, GDS and a whole
-`signoff run` have not been made yet.
+detailed placement are in place, and CI passes. A first clock tree was built
+(run r04) and is not balanced yet. Routing, GDS and a whole `signoff run` have
+not been made yet. RTL freeze has not been declared. Bench, coverage and
+mutant figures are from commit e1d7a5d (`make test` from a clean clone,
+8.5 minutes).
 
 | target | required | measured | run |
 |---|---|---|---|
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | bench `+test=workload`, commit below |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | bench `+test=latency` |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | bench `+test=workload`, e1d7a5d |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | bench `+test=latency`, e1d7a5d |
+| bench runs | all pass | 12 of 12 | `signoff run --only bench`, e1d7a5d |
+| coverage, lines and branches | at least 90% | 100%, 100% | `signoff run --only coverage`, e1d7a5d |
+| mutants caught, all and control | at least 85% and 70% | pass (default draw) | `signoff run --only mutants`, e1d7a5d |
+| no unknown control output after reset | none | none over 608 cycles | `make four-state`, e1d7a5d |
 | placed setup slack at SS, ideal clocks | no worse than -62 ps | -37.4 ps | r03, commit 0d3e8bc |
 | farthest-bank paths (T, O, U loop) | met | +637, +539, +358 ps | r03 |
 | starting utilization | 53% | 53.01% | r03 floorplan |
 | aspect (height over width) | 1.25 | 1.2497 | r03 floorplan |
 | keep-out, 25 x 25 um northeast, M1 to M7 | clear | clear at placement | `make check-floorplan` |
-| SLVT share of cells | at most 35% | 15.6% after synthesis | r03 |
+| SLVT share of cells | at most 35% | 15.6% placed | `make vt-share` on r03 |
 | cells | about 48,000 | 49,319 after synthesis | r03 |
-| setup and hold at SS and FF with OCV | met | not run | |
+| setup and hold at SS and FF with OCV | met | after the first tree: -69.9 ps setup, -31.3 ps hold, not closed | r04 |
 | static IR drop per rail | at most 3% | not run | |
 | signals M1 to M7, power M8 and M9 | held | set in the flow, not yet routed | |
 | DRC, LVS, antennas | clean | not run | |
@@ -40,10 +47,13 @@ detailed placement are in place. The clock tree, routing, GDS and a whole
 
     make test
 
-It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,mutants`,
-the flow through global placement with its own checks, `signoff run --early`
-on the placed database, and `scripts/check_floorplan.tcl` on that database
-and on a case that must fail. `.ci/run` installs what it needs and calls it.
+It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement with its own checks (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies), `signoff run --early` on the placed database,
+`scripts/check_floorplan.tcl`, `make vt-share` and `make four-state`, each own
+check also on a case that must fail. `.ci/run` installs what it needs and
+calls it. Open items stand in `signoff/pending`.
 
 ## Tools
 
@@ -57,6 +67,8 @@ target). Build outputs go to `build/`.
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow, one database a stage under `build/llc_tag/` |
 | `make test` | what CI runs |
 | `make model` | the Murphi models of the protocol and the set pipeline |
+| `make four-state`, `make vt-share` | own checks, each with a `-fails` target that must fail |
+| `make cts`, `make route`, `make final` | first versions, not closed |
 
 ## Documents
 
