@@ -45,7 +45,7 @@ mutant figures are from commit e1d7a5d (`make test` from a clean clone,
 
 ## Test command
 
-    make test
+    make -j2 test
 
 It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its own checks (unconstrained
