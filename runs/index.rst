@@ -58,8 +58,19 @@ the clock tree (ideal clocks). Area is standard-cell area without macros.
      - not run
      - 7,587 (synthesis) +2.8% hold buffers
      - `r04_cts_first`_
+   * - r05 tree options, scratch
+     - e1d7a5d
+     - clock tree, no repair
+     - -325.6
+     - -95,183
+     - -444.7
+     - not run
+     - not run
+     - 7,587 (synthesis)
+     - `r05_cts_options`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
 .. _r04_cts_first: r04_cts_first.rst
+.. _r05_cts_options: r05_cts_options.rst
