@@ -1,5 +1,5 @@
 # implementation flow, one database a stage
-.PHONY: synth floorplan pdn gplace place cts route final ci-place ci-layout check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan pdn gplace place cts groute route final gds ci-place ci-layout check-floorplan check-floorplan-fails \
 	flow-clean FORCE
 
 REQ_QUEUE_DEPTH ?= 32
@@ -31,8 +31,10 @@ pdn: $(BUILD_DIR)/2_2_pdn.odb
 gplace: $(BUILD_DIR)/3_1_gplace.odb
 place: $(BUILD_DIR)/3_2_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
+groute: $(BUILD_DIR)/5_1_groute.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 FORCE:
 
@@ -79,7 +81,7 @@ $(eval $(call stamp,pdn,$(BUILD_DIR)/2_1_floorplan.odb flow/lib/pdn.tcl $(OPENRO
 $(BUILD_DIR)/2_2_pdn.odb: $(STAMPS)/pdn.sha | $(BUILD_DIR)/2_1_floorplan.odb
 	$(call run_stage,pdn,$(call openroad,2_1_floorplan.odb) flow/lib/pdn.tcl)
 
-$(eval $(call stamp,gplace,$(BUILD_DIR)/2_2_pdn.odb flow/lib/global_place.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place,$(OPENROAD_VERSION)))
+$(eval $(call stamp,gplace,$(BUILD_DIR)/2_2_pdn.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth scan place,$(OPENROAD_VERSION)))
 $(BUILD_DIR)/3_1_gplace.odb: $(STAMPS)/gplace.sha | $(BUILD_DIR)/2_2_pdn.odb
 	$(call run_stage,gplace,$(call openroad,2_2_pdn.odb) flow/lib/global_place.tcl)
 
@@ -91,13 +93,35 @@ $(eval $(call stamp,cts,$(BUILD_DIR)/3_2_place.odb flow/lib/cts.tcl flow/$(BLOCK
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha | $(BUILD_DIR)/3_2_place.odb
 	$(call run_stage,cts,$(call openroad,3_2_place.odb) flow/lib/cts.tcl)
 
-$(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place route,$(OPENROAD_VERSION)))
-$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/4_cts.odb
-	$(call run_stage,route,$(call openroad,4_cts.odb) flow/lib/route.tcl)
+$(eval $(call stamp,groute,$(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place cts route,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD_DIR)/4_cts.odb
+	$(call run_stage,groute,$(call openroad,4_cts.odb) flow/lib/global_route.tcl)
+
+$(eval $(call stamp,route,$(BUILD_DIR)/5_1_groute.odb flow/lib/route.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads route,$(OPENROAD_VERSION)))
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/5_1_groute.odb
+	$(call run_stage,route,$(call openroad,5_1_groute.odb) flow/lib/route.tcl)
 
 $(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place route finish,$(OPENROAD_VERSION)))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,final,$(call openroad,5_route.odb) flow/lib/finish.tcl)
+
+# GDS from the final DEF and the kit's cell layouts; the macros have no layout and stay empty
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt | $(STAMPS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
+
+$(eval $(call stamp,gds,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt,block,klayout -v))
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(BLOCK) \
+		-rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+		-rd out_file=$(abspath $@) -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
 
 # CI: the flow through global placement with its checks, then the floorplan script and its failing case
 ci-place: $(PLACED_ODB)

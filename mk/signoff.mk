@@ -17,3 +17,35 @@ ci-vt: ci-place
 	$(MAKE) --no-print-directory vt-share vt-share-fails VT_DB=$(PLACED_ODB)
 
 test: test-function ci-layout ci-vt four-state four-state-fails
+
+# The whole sign-off: the flow to GDS from whatever the build folder lacks, every check of the sign-off
+# command, then the project's own scripts on the routed design. Every step runs, and any failure fails.
+FINAL_ODB := $(BUILD_DIR)/6_final.odb
+OWN_CHECKS := check-floorplan-routed vt-share-routed four-state scan-shift farthest-bank
+
+.PHONY: signoff signoff-own check-floorplan-routed vt-share-routed farthest-bank
+signoff: gds
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then echo "own check $$check: PASS"; \
+		else echo "own check $$check: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+check-floorplan-routed: $(FINAL_ODB)
+	CHECK_DB=$(abspath $(FINAL_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl
+
+vt-share-routed: $(FINAL_ODB)
+	VT_DB=$(abspath $(FINAL_ODB)) openroad -no_init -exit scripts/vt_share.tcl
+
+# slack of the bank stages at SS, on the parasitics that the sign-off run extracted
+farthest-bank: $(FINAL_ODB)
+	FINAL_DB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(SIGNOFF_OUT)/$(BLOCK)/parasitics/slow.spef) \
+		FLOW_DIR=$(CURDIR)/flow BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(REPORTS)) \
+		openroad -no_init -exit scripts/farthest_bank.tcl

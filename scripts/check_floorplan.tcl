@@ -320,7 +320,8 @@ result macros $faults "[llength $macros] macros, rows flush, pins of each pair f
 # routing layers
 set faults {}
 set top [$tech findLayer $route(max_layer)]
-if {$route(max_layer) ne "M7" || $route(max_clock_layer) ne "M7"} {
+set clock_top [$tech findLayer $route(max_clock_layer)]
+if {$route(max_layer) ne "M7" || [$clock_top getRoutingLevel] > [$top getRoutingLevel]} {
   lappend faults "the flow routes up to $route(max_layer) and clocks to $route(max_clock_layer)"
 }
 foreach term [$block_db getBTerms] {
@@ -359,6 +360,7 @@ result layers $faults "signals up to $route(max_layer), supply pins on $pdn(pin_
 set faults {}
 set plain 0
 set scan_flops 0
+set unstitched 0
 foreach inst [$block_db getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^SDF} $master]} {
@@ -366,14 +368,54 @@ foreach inst [$block_db getInsts] {
     if {[[$inst findITerm SE] getNet] eq "NULL"} {
       lappend faults "[$inst getName] has no scan enable"
     }
+    set si [[$inst findITerm SI] getNet]
+    if {$si eq "NULL" || $si eq [[$inst findITerm D] getNet]} {
+      incr unstitched
+    }
   } elseif {[regexp {^DFF} $master]} {
     incr plain
+  }
+}
+if {$unstitched} {
+  lappend faults "$unstitched scan flops are not on a chain"
+}
+
+# each scan output is driven from the last flop of its chain, through buffers only
+proc scan_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^SDF} $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set chains 0
+for {set chain 0} {$chain < $scan(ports)} {incr chain} {
+  set port [$block_db findBTerm "$scan(out)\[$chain\]"]
+  if {$port eq "NULL" || [scan_source [$port getNet]] eq ""} {
+    lappend faults "$scan(out)\[$chain\] is not driven by a chain"
+  } else {
+    incr chains
   }
 }
 if {$plain != 2 * [llength $scan(reset_ports)]} {
   lappend faults "$plain flops without scan, where only the [expr {2 * [llength $scan(reset_ports)]}] synchronizer flops may be"
 }
-result scan $faults "$scan_flops scan flops, $plain synchronizer flops; chains are not stitched yet"
+result scan $faults "$scan_flops scan flops on $chains chains, $plain synchronizer flops"
 
 if {[llength $failed]} {
   puts "FAIL: check_floorplan, [llength $failed] failed: [join $failed {, }]"

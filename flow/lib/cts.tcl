@@ -16,10 +16,17 @@ repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 estimate_parasitics -placement
 
+file delete $reports/4_cts.clock.rpt
 checked {
   check_placement -verbose
   check_supplies 1
 }
 report_stage_timing cts
-report_clock_skew
+foreach corner {slow fast} {
+  foreach clock {clk_core clk_cfg} {
+    tee -quiet -append -file $reports/4_cts.clock.rpt [list report_clock_latency -clock $clock -corner $corner]
+  }
+}
+tee -quiet -append -file $reports/4_cts.clock.rpt {report_clock_skew}
+tee -quiet -append -file $reports/4_cts.clock.rpt {report_check_types -max_slew -violators}
 write_stage

@@ -52,6 +52,7 @@ proc worst_path {args} {
 }
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set ::stage_slack {}
 set issue [flops_matching $report(issue)]
 set issue_at [centre $issue]
 set ports [flops_matching $report(port)]
@@ -87,6 +88,7 @@ foreach bank {0 1 2 3} {
   foreach {stage path} $stages {
     lassign $path slack start end depth
     set mark [expr {$bank == [bank_of $far_macro] ? "$bank far" : $bank}]
+    dict set ::stage_slack $bank $stage $slack
     lappend lines [format "%-6s %-10s %10s %8s  %s -> %s" $stage $mark \
       [expr {$slack eq "" ? "none" : [format %.1f $slack]}] $depth $start $end]
   }

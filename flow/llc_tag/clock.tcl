@@ -1,11 +1,198 @@
 # clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer $cts(wire_layer)
+set block_db [ord::get_db_block]
+
+# The macros' clock pins are taken off clk_core while the tree is built, since the builder would give
+# them a tree of their own, clocked apart from their bank's registers. They join their bank's leaves below.
+set macro_clocks {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm $cts(macro_clock_pin)]
+    $iterm disconnect
+    lappend macro_clocks $iterm
+  }
+}
 
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable -dont_use_dummy_load
 
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# registers below a clock net, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[$master isSequential] && ![regexp {^ICG} [$master getName]]} {
+      lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# delay buffers ahead of one pin, each beside the last
+proc delay_pin {iterm count tag} {
+  global cts
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name ${tag}_delay_[incr ::delay_buffers]
+    insert_buffer -buffer_cell $cts(delay_buffer) -load_pins [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
+    [$iterm getNet] setSigType CLOCK
+  }
+}
+
+# ungated leaves of clk_core, by the bank whose registers they clock, and all of them
+set bank_leaves [dict create]
+foreach inst [$block_db getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[leaf_root $net] ne "clk_core"} continue
+  set banks {all 1}
+  foreach pin [clock_sinks $net] {
+    if {[regexp {^gen_bank\[(\d+)} [get_full_name $pin] -> bank]} {
+      dict incr banks $bank
+    }
+  }
+  dict for {bank count} $banks {
+    dict lappend bank_leaves $bank [list $inst $net]
+  }
+}
+
+# Each macro goes on the nearest leaf that clocks registers of its bank. Where that leaf is out of reach,
+# because the bank's nearby registers all sit behind clock gates, it goes on the nearest ungated leaf, since
+# a gated leaf would stop the macro's clock. Its pin is then balanced with the registers below.
+foreach iterm $macro_clocks {
+  set macro [$iterm getInst]
+  regexp {^gen_bank\\?\[(\d+)} [$macro getName] -> bank
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set leaves [dict get $bank_leaves all]
+  if {[dict exists $bank_leaves $bank]} {
+    set leaves [dict get $bank_leaves $bank]
+  }
+  foreach leaf $leaves {
+    lassign $leaf buffer net
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {[lindex $best 0] > [expr {round($cts(macro_leaf_reach) * 1000)}]} {
+    foreach leaf [dict get $bank_leaves all] {
+      lassign $leaf buffer net
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+  }
+  $iterm connect [lindex $best 1]
+  puts "clock: [$macro getName] on [[lindex $best 1] getName], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um away"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::delay_buffers 0
+
+# The builder leaves its leaves, gated and ungated, hundreds of ps apart. Every leaf net that arrives early
+# is delayed at its driver's clock input to a common target, so that the leaves meet within about one buffer
+# delay, and so is every macro's clock pin. Leaves later than the target stay as they are.
+set leaves [dict create]
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [regexp {^ICG} [$master getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict lappend leaves $iterm [sta::find_pin "[$inst getName]/CLK"]
+    }
+  }
+}
+set branches {}
+dict for {driver sinks} $leaves {
+  set inst [$driver getInst]
+  set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  lappend branches [list [$inst findITerm $input] $sinks leaf]
+}
+foreach iterm $macro_clocks {
+  lappend branches [list $iterm [list [sta::find_pin "[[$iterm getInst] getName]/$cts(macro_clock_pin)"]] macro]
+}
+
+set means [lsort -real [lmap branch $branches {mean_arrival [lindex $branch 1]}]]
+set target [lindex $means [expr {int([llength $means] * $cts(balance_quantile))}]]
+puts [format "clock: %d branches from %.1f to %.1f ps, target %.1f ps" [llength $branches] [lindex $means 0] [lindex $means end] $target]
+
+# the first pass stops short and measures each branch's delay per buffer, the later ones use it
+set steps {}
+foreach pass {1 2 3} {
+  set before {}
+  foreach branch $branches {
+    lassign $branch iterm sinks tag
+    set mean [mean_arrival $sinks]
+    set step [expr {[dict exists $steps $iterm] ? [dict get $steps $iterm] : $cts(delay_step)}]
+    set count [expr {$pass == 1 ? int(0.7 * ($target - $mean) / $step) : int(($target - $mean) / $step + 0.5)}]
+    if {$count > 0} {
+      delay_pin $iterm $count $tag
+      dict set before $iterm [list $mean $count]
+    }
+  }
+  estimate_parasitics -placement
+  foreach branch $branches {
+    lassign $branch iterm sinks tag
+    if {[dict exists $before $iterm]} {
+      lassign [dict get $before $iterm] mean count
+      dict set steps $iterm [expr {max(([mean_arrival $sinks] - $mean) / $count, 5.0)}]
+    }
+  }
+}
+set means [lsort -real [lmap branch $branches {mean_arrival [lindex $branch 1]}]]
+puts [format "clock: %d delay buffers, branches now from %.1f to %.1f ps" $::delay_buffers [lindex $means 0] [lindex $means end]]
+foreach branch $branches {
+  lassign $branch iterm sinks tag
+  if {$tag eq "macro"} {
+    puts [format "clock: macro %s at %.1f ps" [[$iterm getInst] getName] [mean_arrival $sinks]]
+  }
+}
+
 # tree nets at double width and spacing on M5 and M6
 create_ndr -name clock_double -width {M5 0.048 M6 0.064} -spacing {M5 0.048 M6 0.064}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block_db getNets] {
   if {[$net getSigType] eq "CLOCK"} {
     assign_ndr -ndr clock_double -net [$net getName]
   }

@@ -13,6 +13,12 @@ set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* 
 set scan(twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan(enable) scan_en
 set scan(reset_ports) {rst_core_n rst_cfg_n}
+set scan(chains) {clk_core 15 clk_cfg 1}
+set scan(ports) 16
+set scan(in) scan_in
+set scan(out) scan_out
+set scan(buffer) BUFx2_ASAP7_75t_L
+set scan(band) 5.0
 
 # floorplan
 set floorplan(utilization) 0.53
@@ -68,12 +74,17 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(wire_layer) M5
 set cts(hold_margin) 10
+set cts(macro_clock_pin) clk
+set cts(macro_leaf_reach) 30.0
+set cts(delay_buffer) BUFx4_ASAP7_75t_L
+set cts(delay_step) 20.0
+set cts(balance_quantile) 0.5
 
 # routing
 set route(min_layer) M2
 set route(max_layer) M7
-set route(min_clock_layer) M4
-set route(max_clock_layer) M7
+set route(min_clock_layer) M5
+set route(max_clock_layer) M6
 set route(adjustment) 0.25
 
 # path report, by instance path
