@@ -11,9 +11,10 @@ east. Its
 ports, bit maps, registers and ordering rules are specified in Interface of
 llc_tag.
 
-The outline is a rectangle 1.25 times as tall as it is wide. It is frozen at
-RTL freeze from the first synthesis, and the LEF abstract gives the frozen
-size. The first estimate is a core of 217.3 x 271.6 um.
+The outline is a rectangle 1.25 times as tall as it is wide, frozen at RTL
+freeze: the die is 224.910 x 280.530 um around a core of 222.750 x
+278.370 um (Plan of llc_tag, section Outline). The LEF abstract gives the
+same size.
 
 Views
 -----

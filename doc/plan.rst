@@ -354,10 +354,20 @@ during implementation.
 Scan
 ----
 
-The design has full scan with 16 chains, stitched after placement. Chains 0
-to 14 are on ``clk_core`` and chain 15 on ``clk_cfg``. No chain mixes clocks,
-and none ends on a synchronizer's first stage. The four synchronizer flops are
-left out of the chains. The core flops are split evenly, about 500 to a chain.
+The design has full scan with 16 chains, stitched after global placement.
+Chains 0 to 14 are on ``clk_core`` and chain 15 on ``clk_cfg``. No chain mixes
+clocks, and none ends on a synchronizer's first stage. The four synchronizer
+flops are left out of the chains. At 32 request-queue entries the design has
+11,820 scan flops, so the core chains hold 778 or 779 flops and the
+``clk_cfg`` chain 148.
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, each port with a buffer of
+its own. The flops of one clock are cut into vertical strips of equal count,
+one chain a strip, from west to east. Within a strip the chain runs north in
+5 um bands, alternately east and west, so that each flop feeds a neighbour.
+Every scan flop has only an inverted output, so a chain inverts its data once
+a flop. The flow writes each chain's flops in shift order to
+``reports/scan_chains.txt``, which the scan shift simulation reads.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells with the test enable on
 ``scan_en``, so every gated flop shifts. They gate the queue entries, the bank
@@ -371,11 +381,21 @@ Outline
 ~~~~~~~
 
 The core is a rectangle 1.25 times as tall as it is wide, at 53% starting
-utilization of the core by standard cells and macros. The first cut, derived
-under Sizes and margins, is 217.3 x 271.6 um. The outline is recomputed from
-the cell area of the first synthesis and is frozen at RTL freeze. The frozen
-figure is entered in this section at that point and joins the specification's
-limits.
+utilization of the core by standard cells and macros. The outline was frozen
+at RTL freeze from the synthesized cell area and the macros, as derived under
+Core area.
+
+==============  ======================  ===========================================
+item            size (um)               note
+==============  ======================  ===========================================
+core            222.750 x 278.370       height over width 1.2497, 53.01% utilization
+die             224.910 x 280.530       1.08 um margin on every side
+cells           7,587.1 um2             synthesized, before scan
+macros          25,280.6 um2            16 ``fakeram_256x128``, 4 ``fakeram_256x64``
+==============  ======================  ===========================================
+
+The flow keeps this outline whatever a later netlist would give, and reports
+the difference.
 
 Macro rows
 ~~~~~~~~~~
@@ -463,13 +483,30 @@ Clock trees
 
 The ``clk_core`` tree starts at the middle of the south edge and runs a trunk
 north over the gap between banks 0 and 1 to the centre of the band. From there
-it fans out to leaf clusters. The macros' clock pins are on the same leaves as
-their bank's capture and merge registers, which keeps skew small on the R and
-U paths and at the macro hold checks. Clock wires use M5 and M6 at double width
-and double spacing.
+it fans out to leaf clusters. Each clock gate's output gets a subtree of its
+own. Clock nets are routed on M4 to M7, at double width and double spacing
+on M5 and M6. Held to M5 and M6 alone, the clock took the tracks that signals
+need to cross the macro rows, and the global route of run r06 lost 647 ps of
+setup slack against 89 ps with M4 to M7.
 
-``clk_cfg`` enters on the east edge. Its tree is delayed to the insertion delay
-of the ``clk_core`` tree, so that the paths between the two clocks see little
+The tree is built in three steps:
+
+1. The macros' clock pins are taken off ``clk_core``, and the tree builder
+   makes the trunk, the leaf clusters and the gated subtrees for the
+   registers. Left on the net, the macros would get a tree of their own,
+   clocked apart from their bank's registers.
+2. Each macro's clock pin joins the nearest ungated leaf that clocks
+   registers of its bank. Where that leaf is more than 30 um away, because the
+   bank's nearby registers all sit behind clock gates, it joins the nearest
+   ungated leaf. A gated leaf would stop the macro's clock.
+3. The builder leaves its leaves and gated subtrees a few hundred ps apart.
+   Every leaf net, gated or not, and every macro pin that arrives before the
+   median leaf is delayed by buffers at its driver's input to that median.
+   Leaves that arrive later stay as they are.
+
+``clk_cfg`` enters on the east edge. Its leaves are balanced in step 3 to the
+same target as those of ``clk_core``, which delays the tree to the insertion
+delay of ``clk_core``, so that the paths between the two clocks see little
 skew inside the block.
 
 Sizes and margins
@@ -492,13 +529,13 @@ Core area
 
 The cell area of about 6,000 um2 is the plan's estimate (48,000 cells at about
 0.125 um2). The macros alone take 43% of this core. The frozen outline is
-computed the same way from the first synthesis and is given in the Outline
-section at RTL freeze.
+computed the same way from the synthesis at RTL freeze and is given under
+Outline.
 
 The synthesis at 32 entries (run r03) gave 7,587 um2 of cells, so the core
 is (25,280.6 + 7,587.1) / 0.53 = 62,015 um2, placed on the site grid as
-222.75 x 278.37 um (height over width 1.2497). This is the outline that the
-flow uses until RTL freeze.
+222.75 x 278.37 um (height over width 1.2497). This is the frozen outline
+given under Outline.
 
 Channel width
 ~~~~~~~~~~~~~

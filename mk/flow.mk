@@ -1,5 +1,5 @@
 # implementation flow, one database a stage
-.PHONY: synth floorplan pdn gplace place cts groute route final gds ci-place ci-layout check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan pdn gplace place cts groute route final gds picture ci-place ci-layout check-floorplan check-floorplan-fails \
 	flow-clean FORCE
 
 REQ_QUEUE_DEPTH ?= 32
@@ -146,3 +146,8 @@ check-floorplan-fails: $(PLACED_ODB)
 
 flow-clean:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v
+
+# the layout picture in the README, from the final DEF
+picture: $(BUILD_DIR)/6_final.odb
+	PICTURE_DEF=$(abspath $(BUILD_DIR)/6_final.def) PICTURE_PNG=$(abspath doc/images/llc_tag_routed.png) \
+		klayout -zz -r scripts/layout_picture.py

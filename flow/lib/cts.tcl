@@ -21,12 +21,20 @@ checked {
   check_placement -verbose
   check_supplies 1
 }
+write_stage
 report_stage_timing cts
-foreach corner {slow fast} {
-  foreach clock {clk_core clk_cfg} {
-    tee -quiet -append -file $reports/4_cts.clock.rpt [list report_clock_latency -clock $clock -corner $corner]
-  }
+foreach clock {clk_core clk_cfg} {
+  tee -quiet -append -file $reports/4_cts.clock.rpt [list report_clock_latency -clocks $clock]
 }
 tee -quiet -append -file $reports/4_cts.clock.rpt {report_clock_skew}
+
+# the trunk: root and first-level buffers
+set trunk [open $reports/4_cts.trunk.rpt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clkbuf_[01]_} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $trunk [format "%-28s %8.2f %8.2f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+}
+close $trunk
 tee -quiet -append -file $reports/4_cts.clock.rpt {report_check_types -max_slew -violators}
-write_stage

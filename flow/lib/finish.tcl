@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
+set ::clock_tree_built 1
 load_stage {slow fast}
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_DIR)/eco.tcl
@@ -13,3 +14,11 @@ checked {
 write_verilog [file rootname $stage_out].v
 write_def [file rootname $stage_out].def
 write_stage
+
+# Routed timing from extracted parasitics, after the database is written, since extraction drops the
+# router's patches.
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
+report_stage_timing final
+tee -quiet -append -file $reports/final.timing.rpt {report_worst_slack -min}
+tee -quiet -append -file $reports/final.timing.rpt {report_tns -min}

@@ -1,8 +1,9 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
+set ::clock_tree_built 1
 load_stage {slow fast}
 set_propagated_clock [all_clocks]
+set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(min_clock_layer)-$route(max_clock_layer)
 
-detailed_route -bottom_routing_layer $route(min_layer) -top_routing_layer $route(max_layer) \
-  -output_drc $reports/5_2_route.drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_2_route.drc.rpt -verbose 1
 write_stage

@@ -54,6 +54,15 @@ set row_height [$site getHeight]
 set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 set core_width [expr {round([dbu [expr {sqrt($core_area / $floorplan(aspect))}]] / double($site_width)) * $site_width}]
 set core_height [expr {round($core_width * $floorplan(aspect) / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze. A netlist that would give another outline is reported, not followed.
+lassign [lmap value $floorplan(frozen_core) {dbu $value}] frozen_width frozen_height
+if {$frozen_width != $core_width || $frozen_height != $core_height} {
+  puts [format "floorplan: the synthesized cells would give a core of %.3f x %.3f um, the frozen outline is kept" \
+    [microns $core_width] [microns $core_height]]
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set margin [expr {round([dbu $floorplan(margin)] / double($row_height)) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -22,6 +22,7 @@ set scan(band) 5.0
 
 # floorplan
 set floorplan(utilization) 0.53
+set floorplan(frozen_core) {222.750 278.370}
 set floorplan(aspect) 1.25
 set floorplan(margin) 1.08
 set floorplan(channel_margin) 0.5
@@ -83,8 +84,8 @@ set cts(balance_quantile) 0.5
 # routing
 set route(min_layer) M2
 set route(max_layer) M7
-set route(min_clock_layer) M5
-set route(max_clock_layer) M6
+set route(min_clock_layer) M4
+set route(max_clock_layer) M7
 set route(adjustment) 0.25
 
 # path report, by instance path

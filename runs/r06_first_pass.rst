@@ -1,0 +1,58 @@
+r06: first pass to GDS
+======================
+
+The whole flow was run from synthesis to GDS at the frozen outline, with
+scan chains stitched, the balanced clock tree of the plan, global and detailed
+routing, fill and streaming, on 8 threads (``make gds THREADS=8``). The
+sign-off command was then run whole on the result, together with the
+project's own scripts (``make signoff`` without its flow part, since the
+build folder already held every stage).
+
+Scan
+----
+
+The chains were stitched after global placement, 16 of them::
+
+  scan: chain 0 on clk_core, 778 flops
+  ...
+  scan: chain 14 on clk_core, 779 flops
+  scan: chain 15 on clk_cfg, 148 flops
+
+Placement with the chains in place ended at -2.8 ps of setup slack (TNS
+-10.5 ps) at SS with ideal clocks, against -37.4 ps in r03 without chains.
+
+Clock tree
+----------
+
+The tree builder gave every clock gate a subtree of its own and did not
+balance them against the ungated leaves. The clock stage now balances them
+itself (Plan of llc_tag, section Clock trees)::
+
+  clock: 1372 branches from 112.7 to 611.3 ps, target 537.8 ps
+  clock: 1206 delay buffers, branches now from 525.1 to 661.9 ps
+
+The figures are mean arrivals of each leaf's registers at SS on estimated
+M5 wires. The branches later than the target (up to 662 ps) are the large
+gated subtrees of the bank capture registers, which the builder spreads over
+a whole bank. The root buffer stands at (121.2, 113.1) um, near the centre of
+the band, fed from the ``clk_core`` pin at the middle of the south edge.
+
+===========================  ===============  ================
+after the clock stage        r04 (no balance)  r06
+===========================  ===============  ================
+setup WNS at SS              -69.9 ps         -29.3 ps
+setup TNS at SS              -528.7 ps        -159.6 ps
+hold buffers                 6,549            5,846
+delay buffers in the tree    0                1,206
+stage time                   1,047 s (6 th.)  1,301 s (8 th.)
+===========================  ===============  ================
+
+The worst setup paths after the tree end on the enables of the bank clock
+gates (``u_reset_sync_core.stage2`` into ``gen_bank[1].u_bank.u_gate_u``,
+-29.3 ps) and on the macro inputs from ``u_bypass.bypass_ok_q`` (-21.5 ps).
+A gate's clock pin is early against the registers that drive its enable, by
+the depth of its subtree.
+
+A first attempt at this stage failed after the repairs, in the report that
+followed them (``report_clock_latency`` takes no ``-corner`` here), and lost
+its database. The stage now writes its database before the reports.
