@@ -67,6 +67,15 @@ set_input_delay {*}$cfg -min 0 $axi_inputs
 set_output_delay {*}$cfg -max 1100 $axi_outputs
 set_output_delay {*}$cfg -min 0 $axi_outputs
 
+# scan ports, quiet in functional operation
+# Each scan_out carries the last flop of its chain, so the scan ports are timed like the mesh edge and need no exception.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 500 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 500 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
+
 # resets
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_cfg [get_ports rst_cfg_n]

@@ -56,3 +56,48 @@ the depth of its subtree.
 A first attempt at this stage failed after the repairs, in the report that
 followed them (``report_clock_latency`` takes no ``-corner`` here), and lost
 its database. The stage now writes its database before the reports.
+
+Global routing
+--------------
+
+Three global routes were made from the same clock-tree database.
+
+The first read the SDC without the built tree, so every output budget counted
+from an ideal clock and lost the whole insertion delay::
+
+  global_route: wns -527.2 tns -40305.6
+  -527.17  u_reset_sync_core.stage2 -> req_ready
+
+Its repair then worked on 74,491 nets and was stopped. Every stage after the
+tree now reads the SDC with the tree built.
+
+The second held the clock nets to M5 and M6, as the plan had them, and ran
+the router timing-driven. It circled over a few congested edges for 52
+minutes and was stopped. Routed in plain net order, it finished in 19
+minutes with 74 congested edges left, and lost most of the cycle on nets
+that had to detour around the clock on the only layers that cross the macro
+rows::
+
+  global_route: wns -647.4 tns -161058.2
+  u_arbiter.init_active_q -> gen_bank[0].u_bank.gen_tag_macro[1] (data arrival 2,364 ps)
+
+The third let the clock use M4 to M7, with the double-width rule still on M5
+and M6, and finished in 17 minutes with 59 congested edges left::
+
+  global_route: wns -88.6 tns -5729.1
+  -88.59  gen_bank[0].u_bank.u_entries_q[27] -> gen_bank[0].u_bank.gen_tag_macro[1]
+
+That database went on to detailed routing. It was made by the committed
+global-route script with the committed settings on 4 threads, while the other
+stages of this pass ran on 8. No repair ran after global routing in this pass,
+so the hold misses that the routes add (worst -76.8 ps, TNS -28,192.6 ps
+across both corners) go to sign-off as they are.
+
+===========================  ============  ============  ============
+global route                 no tree SDC   M5 and M6     M4 to M7
+===========================  ============  ============  ============
+setup WNS at SS              -527.2 ps     -647.4 ps     -88.6 ps
+setup TNS at SS              -40,306 ps    -161,058 ps   -5,729 ps
+worst hold                   not read      -77.7 ps      -76.8 ps
+congested edges left         43            74            59
+===========================  ============  ============  ============

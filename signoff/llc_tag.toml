@@ -38,6 +38,15 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "rst_*"
 driver = "BUFx2_ASAP7_75t_R"
 
+# scan ports in functional operation, at the mesh edge's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
 # functional ports keep their budgets while scan shifts
 [[timing.port]]
 name = "req_*"
