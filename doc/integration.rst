@@ -21,6 +21,9 @@ Views
 
 Every view is built by ``make`` from a clean checkout, from the one routed
 database, and is written under ``build/``. None is kept in the repository.
+At present ``make gds`` builds the GDS, and ``make final`` the netlist and
+DEF beside the database. The targets for the LEF abstract, the Liberty
+models and the SPEF are not written yet.
 
 =================  ==========================================================
 view               contents

@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something, in order. Slack figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 38 ps setup uncertainty, before
-the clock tree (ideal clocks). Area is standard-cell area without macros.
+the clock tree (ideal clocks) up to r03 and with the built tree from r04 on.
+Hold is the worst over the slow and fast corners. Area is standard-cell area
+without macros.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +71,20 @@ the clock tree (ideal clocks). Area is standard-cell area without macros.
      - 7,587 (synthesis)
      - `r05_cts_options`_
 
+   * - r06 first pass, scan and balanced tree
+     - 79a6f25
+     - global route; detailed route stopped (DRT-0255)
+     - -88.6 (global route)
+     - -5,729 (global route)
+     - -76.8, no repair after the tree
+     - 59 congested edges left
+     - not reached
+     - 10,791 after the tree
+     - `r06_first_pass`_
+
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
 .. _r04_cts_first: r04_cts_first.rst
 .. _r05_cts_options: r05_cts_options.rst
+.. _r06_first_pass: r06_first_pass.rst

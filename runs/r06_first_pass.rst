@@ -1,12 +1,12 @@
 r06: first pass to GDS
 ======================
 
-The whole flow was run from synthesis to GDS at the frozen outline, with
-scan chains stitched, the balanced clock tree of the plan, global and detailed
-routing, fill and streaming, on 8 threads (``make gds THREADS=8``). The
-sign-off command was then run whole on the result, together with the
-project's own scripts (``make signoff`` without its flow part, since the
-build folder already held every stage).
+The flow was run at the frozen outline with the scan chains stitched and the
+balanced clock tree of the plan (``make gds THREADS=8``), to reach GDS and a
+whole sign-off run. It reached global routing. Detailed routing stopped on
+macro pins it could not reach, so no GDS was written and the sign-off command
+was not run on a routed layout in this pass. The project's own checks were
+run on the globally routed database.
 
 Scan
 ----
@@ -32,9 +32,11 @@ itself (Plan of llc_tag, section Clock trees)::
   clock: 1206 delay buffers, branches now from 525.1 to 661.9 ps
 
 The figures are mean arrivals of each leaf's registers at SS on estimated
-M5 wires. The branches later than the target (up to 662 ps) are the large
-gated subtrees of the bank capture registers, which the builder spreads over
-a whole bank. The root buffer stands at (121.2, 113.1) um, near the centre of
+M5 wires. In a trial of the same stage on the r03 placement, the branches
+that stayed later than the target were the large gated subtrees of the bank
+capture registers (658 registers each, which the builder spreads over a
+whole bank, up to 684 ps) and the macro pins fed over long leaf wires (up to
+657 ps). That breakdown was not taken in this run. The root buffer stands at (121.2, 113.1) um, near the centre of
 the band, fed from the ``clk_core`` pin at the middle of the south edge.
 
 ===========================  ===============  ================
@@ -101,3 +103,55 @@ setup TNS at SS              -40,306 ps    -161,058 ps   -5,729 ps
 worst hold                   not read      -77.7 ps      -76.8 ps
 congested edges left         43            74            59
 ===========================  ============  ============  ============
+
+Detailed routing
+----------------
+
+A first start on 8 threads was stopped after its pin access and 10% of the
+first iteration (7 min 46 s for that 10%), to be restarted on 14 threads by
+hand with the committed script. That run stopped at 20% of the first
+iteration, 13 minutes in, with 105 of these::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net
+    gen_bank\[3\].u_bank.gen_tag_macro\[2\].u_sram_tag.read_data\[62\]
+    in worker of routeBox ( 183540 231420 ) ( 187530 235410 ).
+  Error: route.tcl, 8 DRT-0255
+
+Every failing box lies on a macro's pin edge (x = 63.84, 71.82, 127.68,
+151.62 and 183.54 um). The nets are the macros' read and write data (59) and
+nets named by the repair (46), which are hold buffers on the macro inputs.
+At the box (71.82, 79.80) um the pin edge of bank 0's third tag macro stands
+at 72.95 um, and the first cells (capture flops, slew buffers of the repair,
+clock leaf and delay buffers) begin 1.19 um from it, at the end of the
+1.08 um halo.
+
+The cause appears to be the crowding at the pin edges, where about 270 pins
+of each macro leave on M4 into a channel whose first micron is packed with
+cells and their repair buffers. The next pass widens the keep-clear strip
+along each pin edge, where only routing may go, and checks pin access on one
+bank before a full route. Detailed routing was also memory-heavy: 40 GB at
+20% of the first iteration on 14 threads, of 48 GB on the machine.
+
+Own checks
+----------
+
+Run on the globally routed database (``5_1_groute.odb``) and its netlist,
+since no final database exists:
+
+=========================  ======================================================
+check                      result
+=========================  ======================================================
+``check_floorplan``        PASS: 53.01% at the floorplan, 58.17% placed, aspect
+                           1.2497, keep-out clear, 399 pins in order, 20 macros,
+                           signals up to M7, 11,820 scan flops on 16 chains
+SLVT share                 PASS: 10.9% of 71,937 cells
+scan shift                 PASS: all 16 chains (778 or 779 flops on
+                           ``clk_core``, 148 on ``clk_cfg``) over 843 cycles,
+                           through the tree and the hold buffers
+four-state (RTL)           PASS in CI, 608 cycles
+farthest bank              not run: it reads the sign-off run's parasitics
+=========================  ======================================================
+
+Not run in this pass: detailed routing to the end, fill, GDS, the whole
+sign-off run in both modes, the farthest-bank report on signed-off timing,
+and any repair after global routing.

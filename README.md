@@ -10,50 +10,70 @@ most one data-array command. The specification is in `doc/`.
 
 ![placed floorplan](doc/images/llc_tag_placed.png)
 
-Placed floorplan of run r03 (commit 0d3e8bc): tag macros in two rows at the
-south and north edges, replacement macros in the band between them, the
-keep-out at the northeast corner.
+Placed floorplan of run r03: tag macros in two rows at the south and north
+edges, replacement macros in the band between them, the keep-out at the
+northeast corner. No routed picture exists yet, because detailed routing has
+not finished (run r06).
 
 ## Status
 
-Not signed off. The RTL, testbench, models, constraints and the flow through
-detailed placement are in place, and CI passes. A first clock tree was built
-(run r04) and is not balanced yet. Routing, GDS and a whole `signoff run` have
-not been made yet. RTL freeze has not been declared. Bench, coverage and
-mutant figures are from commit e1d7a5d (`make test` from a clean clone,
-8.5 minutes).
+Not signed off, and not yet routed. The RTL is frozen. In the first full
+pass (run r06) the scan chains were stitched, the clock tree was built and
+balanced, and the block was globally routed, but detailed routing stopped on
+macro pins that it could not reach (DRT-0255 at the pin edges of the macros),
+so there is no GDS yet and the sign-off command has not been run whole on a
+routed layout. The cause and the next fix are in the run record r06.
+Bench, coverage and mutant figures are from CI on the commit of this README;
+layout figures are from run r06, whose flow scripts are those of commit
+79a6f25.
 
 | target | required | measured | run |
 |---|---|---|---|
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | bench `+test=workload`, e1d7a5d |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | bench `+test=latency`, e1d7a5d |
-| bench runs | all pass | 12 of 12 | `signoff run --only bench`, e1d7a5d |
-| coverage, lines and branches | at least 90% | 100%, 100% | `signoff run --only coverage`, e1d7a5d |
-| mutants caught, all and control | at least 85% and 70% | pass (default draw) | `signoff run --only mutants`, e1d7a5d |
-| no unknown control output after reset | none | none over 608 cycles | `make four-state`, e1d7a5d |
-| placed setup slack at SS, ideal clocks | no worse than -62 ps | -37.4 ps | r03, commit 0d3e8bc |
-| farthest-bank paths (T, O, U loop) | met | +637, +539, +358 ps | r03 |
-| starting utilization | 53% | 53.01% | r03 floorplan |
-| aspect (height over width) | 1.25 | 1.2497 | r03 floorplan |
-| keep-out, 25 x 25 um northeast, M1 to M7 | clear | clear at placement | `make check-floorplan` |
-| SLVT share of cells | at most 35% | 15.6% placed | `make vt-share` on r03 |
-| cells | about 48,000 | 49,319 after synthesis | r03 |
-| setup and hold at SS and FF with OCV | met | after the first tree: -69.9 ps setup, -31.3 ps hold, not closed | r04 |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | bench `+test=workload` |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | bench `+test=latency` |
+| bench runs | all pass | 16 of 16 items | `signoff run --only bench` (CI) |
+| bench on the synthesized and final netlists | all pass | 12 of 12 items on the synthesized netlist; no final netlist yet | `signoff run --only size,gatesim` |
+| coverage, lines and branches | at least 90% | 100%, 100% | `signoff run --only coverage` (CI) |
+| mutants caught, all and control | at least 85% and 70% | pass (default draw) | `signoff run --only mutants` (CI) |
+| no unknown control output after reset | none | none over 608 cycles (RTL) | `make four-state` (CI) |
+| scan shift through all 16 chains | every chain | 16 of 16 chains pass | `make scan-shift` on the r06 global-route netlist |
+| starting utilization | 53% | 53.01% (58.17% placed after the tree) | r06 `check_floorplan` |
+| aspect (height over width) | 1.25 | 1.2497 | r06 |
+| keep-out, 25 x 25 um northeast, M1 to M7 | clear | clear after global routing | r06 `check_floorplan` |
+| SLVT share of cells | at most 35% | 10.9% of 71,937 cells | r06 `vt-share` after global routing |
+| cells | about 48,000 | 49,319 synthesized; 71,937 with scan, tree and repair | r03, r06 |
+| setup at SS with OCV | met | -88.6 ps after global routing (TNS -5,729 ps) | r06, flow's own timing |
+| hold at SS and FF | met | -76.8 ps after global routing (repaired after the tree, not after global routing) | r06, flow's own timing |
+| clock leaves at SS | balanced | 525 to 662 ps mean arrival per leaf | r06 clock stage |
+| farthest-bank paths (T, O, U loop) | met | placed only: +637, +539, +358 ps (r03) | not run on signed-off timing |
 | static IR drop per rail | at most 3% | not run | |
-| signals M1 to M7, power M8 and M9 | held | set in the flow, not yet routed | |
-| DRC, LVS, antennas | clean | not run | |
+| signals M1 to M7, power M8 and M9 | held | held after global routing | r06 `check_floorplan` |
+| DRC, LVS, antennas | clean | not run, no GDS | |
+
+## RTL freeze
+
+The RTL is frozen at commit 4155bc6 (`rtl/` has not changed since), with
+`REQ_QUEUE_DEPTH` at 32, and the outline with it at commit 79a6f25: a core of
+222.750 x 278.370 um in a die of 224.910 x 280.530 um (Plan of llc_tag,
+section Outline). A later change to the RTL needs a reason from a report, a
+review or a failing test, given in its commit and in `runs/`.
 
 ## Test command
 
     make -j2 test
 
 It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its own checks (unconstrained
-endpoints, constraints that match nothing, illegal macros, unconnected
-supplies), `signoff run --early` on the placed database,
+the flow through global placement with scan stitching and its own checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, `make vt-share` and `make four-state`, each own
 check also on a case that must fail. `.ci/run` installs what it needs and
 calls it. Open items stand in `signoff/pending`.
+
+`make signoff` builds the flow to GDS from whatever `build/` lacks, runs
+`signoff run signoff/llc_tag.toml` whole, and then the own checks on the
+routed design: `check_floorplan`, the SLVT share, the four-state simulation,
+the scan shift simulation through all 16 chains and the farthest-bank report.
 
 ## Tools
 
@@ -64,18 +84,19 @@ target). Build outputs go to `build/`.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow, one database a stage under `build/llc_tag/` |
+| `make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `final`, `gds` | the flow, one database a stage under `build/llc_tag/` |
+| `make signoff` | the flow to GDS, the whole sign-off run and the own checks |
 | `make test` | what CI runs |
 | `make model` | the Murphi models of the protocol and the set pipeline |
-| `make four-state`, `make vt-share` | own checks, each with a `-fails` target that must fail |
-| `make cts`, `make route`, `make final` | first versions, not closed |
+| `make four-state`, `vt-share`, `scan-shift`, `check-floorplan` | own checks, each with a `-fails` target that must fail |
+| `make picture` | a picture of the routed layout, from the final DEF |
 
 ## Documents
 
 | document | contents |
 |---|---|
 | `doc/interface.rst` | ports, bit maps, registers, ordering and reset behaviour |
-| `doc/plan.rst` | pipeline, floorplan, clocking and the derived sizes and margins |
+| `doc/plan.rst` | pipeline, floorplan, clocking, scan and the derived sizes and margins |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/model_check.rst` | the two Murphi models and what they found |
 | `doc/integration.rst` | notes for chip integration |
