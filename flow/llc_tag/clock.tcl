@@ -61,7 +61,7 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# delay buffers ahead of one pin, each beside the last
+# delay buffers ahead of one pin, all at its cell, for the legalizer to spread
 proc delay_pin {iterm count tag} {
   global cts
   set inst [$iterm getInst]
