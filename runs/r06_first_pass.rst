@@ -127,15 +127,17 @@ clock leaf and delay buffers) begin 1.19 um from it, at the end of the
 
 The cause appears to be the crowding at the pin edges, where about 270 pins
 of each macro leave on M4 into a channel whose first micron is packed with
-cells and their repair buffers. A scratch trial on the globally routed
-database reserved a strip along every pin edge and legalized again. With
-strips of 4 um and of 2 um alike, 5,605 and 5,601 cells found no legal place
-within the legalizer's reach (DPL-0004, DPL-0033), so the channels are full
-next to the pins and a strip cannot be added after placement. The next pass
-puts the strips in at the floorplan, so that global placement spreads the
-bank logic from the start, and checks pin access on one bank before a full
-route. The strip width, and whether the hold buffers on the macro inputs
-can be fewer, stronger delay cells, are still to be found. Detailed routing was also memory-heavy: 40 GB at
+cells and their repair buffers. Scratch trials reserved a strip along every
+pin edge, 4 um and 2 um wide on the globally routed database and 3 um wide
+at the floorplan. Each failed the legalizer's check with about 5,600 cells
+out of rows (DPL-0004, DPL-0033), the same count whatever the width, which
+points at the tap and end-cap cells that the floorplan had put inside the
+strips, not at the channels' capacity. The trials say nothing yet about the
+crowding itself. The next pass widens the macro halo that the tap insertion
+cuts the rows by, so that no cell, tap or end cap stands within a few
+microns of a pin edge, and checks pin access on one bank before a full route.
+Whether the hold buffers on the macro inputs can be fewer, stronger delay
+cells is still to be found. Detailed routing was also memory-heavy: 40 GB at
 20% of the first iteration on 14 threads, of 48 GB on the machine.
 
 Own checks
