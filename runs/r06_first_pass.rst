@@ -125,19 +125,35 @@ at 72.95 um, and the first cells (capture flops, slew buffers of the repair,
 clock leaf and delay buffers) begin 1.19 um from it, at the end of the
 1.08 um halo.
 
-The cause appears to be the crowding at the pin edges, where about 270 pins
+The first suspect was the crowding at the pin edges, where about 270 pins
 of each macro leave on M4 into a channel whose first micron is packed with
 cells and their repair buffers. Scratch trials reserved a strip along every
 pin edge, 4 um and 2 um wide on the globally routed database and 3 um wide
 at the floorplan. Each failed the legalizer's check with about 5,600 cells
 out of rows (DPL-0004, DPL-0033), the same count whatever the width, which
 points at the tap and end-cap cells that the floorplan had put inside the
-strips, not at the channels' capacity. The trials say nothing yet about the
-crowding itself. The next pass widens the macro halo that the tap insertion
-cuts the rows by, so that no cell, tap or end cap stands within a few
-microns of a pin edge, and checks pin access on one bank before a full route.
-Whether the hold buffers on the macro inputs can be fewer, stronger delay
-cells is still to be found. Detailed routing was also memory-heavy: 40 GB at
+strips, not at the channels' capacity.
+
+A last scratch trial widened the macro halo, by which the tap insertion cuts
+the rows, from 1.08 to 3 um, so that no cell stood within 3 um of a macro.
+It placed legally (-6.8 ps, TNS -107.3 ps at SS, ideal clocks) and was
+routed without a clock tree or hold buffers. Detailed routing reported 104
+DRT-0255 errors at 20% of its first iteration, in the same routing boxes as
+before::
+
+  22  routeBox ( 71820 ...    banks 0 and 2 tag macro 2, pins at x = 72.92 um
+  22  routeBox ( 127680 ...   banks 1 and 3 tag macro 0, x = 130.23 um
+  22  routeBox ( 151620 ...   banks 1 and 3 tag macro 1, x = 151.96 um
+  22  routeBox ( 183540 ...   banks 1 and 3 tag macro 2, x = 185.38 um
+  11  routeBox ( 63840 ...    banks 0 and 2 replacement macros, x = 64.56 um
+   5  routeBox ( 159600 ...   bank 1 replacement macro, x = 160.32 um
+
+So the crowding is not the cause. The failures belong to fixed pin columns,
+while the other macros' pins (x = 17.78, 39.51, 94.66, 113.53 and
+207.11 um) route, whatever their orientation. The cause is still open. The
+next pass looks at pin access on one failing macro (the power straps and
+vias near its pin column, and the global-route guides at its pins) before
+any full route. Detailed routing was also memory-heavy: 40 GB at
 20% of the first iteration on 14 threads, of 48 GB on the machine.
 
 Own checks
