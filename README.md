@@ -22,7 +22,8 @@ pass (run r06) the scan chains were stitched, the clock tree was built and
 balanced, and the block was globally routed, but detailed routing stopped on
 macro pins that it could not reach (DRT-0255 at the pin edges of the macros),
 so there is no GDS yet and the sign-off command has not been run whole on a
-routed layout. The cause and the next fix are in the run record r06.
+routed layout. The failures sit in fixed pin columns of 11 of the 20 macros,
+and their cause is still open; the run record r06 gives what was tried.
 Bench, coverage and mutant figures are from CI on the commit of this README;
 layout figures are from run r06, whose flow scripts are those of commit
 79a6f25.
