@@ -71,6 +71,32 @@ initialize_floorplan -site $kit(site) \
   -core_area [lmap value [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] {microns $value}]
 source $kit(dir)/openRoad/make_tracks.tcl
 
+# The macro pins are 24 nm squares on M4. Unless a pin's centre lies on an M4 track the router finds no
+# planar access to it, only vias to M5, and gives up on dense pin columns (DRT-0255). This returns the
+# smallest shift in y, keeping the macro inside the core, that puts the pins on the tracks.
+proc pin_track_shift {inst core} {
+  global block_db
+  set layer [[[ord::get_db] getTech] findLayer $::floorplan(macro_pin_layer)]
+  set tracks [[$block_db findTrackGrid $layer] getGridY]
+  set pin_y ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set up [expr {([lindex $tracks 0] - $pin_y) % $pitch}]
+  set box [$inst getBBox]
+  set shifts [lsort -command {apply {{a b} {expr {abs($a) - abs($b)}}}} [list $up [expr {$up - $pitch}]]]
+  foreach shift $shifts {
+    if {[$box yMin] + $shift >= [$core yMin] && [$box yMax] + $shift <= [$core yMax]} {
+      return $shift
+    }
+  }
+  error "no track-aligned position for [$inst getName]"
+}
+
 # tag rows
 # Banks 0 and 1 stand on the south edge and banks 2 and 3 hang from the north edge. Each bank is two pairs of
 # macros that face each other across a pin channel, and the pairs meet back to back. The width that the channels
@@ -94,13 +120,18 @@ foreach bank {0 1 2 3} {
     set y [expr {$core_top - $macro_height - ($bank == 3 ? [dbu $floorplan(bank3_drop)] : 0)}]
     set orients {R180 MX}
   }
-  set bank_y($bank) $y
   foreach inst [dict get $tags $bank] position {0 1 2 3} {
     set x [expr {$bank_x + ($position / 2) * $pair_pitch + ($position % 2) * ($macro_width + $channel)}]
     $inst setOrient [lindex $orients [expr {$position % 2}]]
     $inst setLocation $x $y
+  }
+  set shift [pin_track_shift [lindex [dict get $tags $bank] 0] [$block_db getCoreArea]]
+  set y [expr {$y + $shift}]
+  foreach inst [dict get $tags $bank] {
+    $inst setLocation [lindex [$inst getLocation] 0] $y
     $inst setPlacementStatus FIRM
   }
+  set bank_y($bank) $y
 }
 
 # replacement macros
@@ -118,6 +149,10 @@ foreach bank {0 1 2 3} orient {MY R0 R180 MX} {
   set inst [dict get $repls $bank]
   $inst setOrient $orient
   $inst setLocation $x $y
+  set shift [pin_track_shift $inst [$block_db getCoreArea]]
+  if {$shift != 0} {
+    error "[$inst getName] pins are off the M4 tracks by $shift dbu"
+  }
   $inst setPlacementStatus FIRM
 }
 

@@ -27,6 +27,7 @@ set floorplan(aspect) 1.25
 set floorplan(margin) 1.08
 set floorplan(channel_margin) 0.5
 set floorplan(halo) 1.08
+set floorplan(macro_pin_layer) M4
 set floorplan(keepout) 25.0
 set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7}
 set floorplan(bank3_drop) 27.0
