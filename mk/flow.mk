@@ -97,9 +97,12 @@ $(eval $(call stamp,groute,$(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl $(OP
 $(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,groute,$(call openroad,4_cts.odb) flow/lib/global_route.tcl)
 
-$(eval $(call stamp,route,$(BUILD_DIR)/5_1_groute.odb flow/lib/route.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads route,$(OPENROAD_VERSION)))
+# Detailed routing runs alone at the end of the flow, so it takes more threads than the other stages. At
+# 12 threads it needs about 35 GB.
+ROUTE_THREADS ?= 12
+$(eval $(call stamp,route,$(BUILD_DIR)/5_1_groute.odb flow/lib/route.tcl $(OPENROAD_LIB) $(SDC_FILES),block route,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/5_1_groute.odb
-	$(call run_stage,route,$(call openroad,5_1_groute.odb) flow/lib/route.tcl)
+	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(call openroad,5_1_groute.odb) flow/lib/route.tcl)
 
 $(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place route finish,$(OPENROAD_VERSION)))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_route.odb

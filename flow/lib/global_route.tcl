@@ -12,6 +12,18 @@ set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) $route(a
 # are routed in the plain order and the few edges left over are handed to the detailed router.
 global_route -congestion_report_file $reports/5_1_groute.congestion.rpt -critical_nets_percentage 0 -allow_congestion
 estimate_parasitics -global_routing
+report_stage_timing global_route_unrepaired
+
+# repair on the routed wires
+# The clock nets' routed layers move the leaves by tens of picoseconds from the estimate after the tree,
+# so setup and hold are repaired again here, and the cells that moved are routed again.
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_groute.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
 
 checked {
   check_placement -verbose
