@@ -15,11 +15,11 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_unrepaired
 
 # repair on the routed wires
-# The clock nets' routed layers move the leaves by tens of picoseconds from the estimate after the tree,
-# so setup and hold are repaired again here, and the cells that moved are routed again.
+# The routed clock nets move the leaves by tens of picoseconds from the estimate after the tree, so setup
+# is repaired again here and the cells that moved are routed again. Hold stays with the clock stage, because
+# here every hold buffer costs an incremental route, and one such repair had not ended after an hour.
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute.congestion.rpt -allow_congestion

@@ -61,11 +61,12 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# delay buffers ahead of one pin, all at its cell, for the legalizer to spread
+# Delay buffers ahead of one pin, all at the pin, for the legalizer to spread. A macro's origin is a corner
+# up to 84 um from its clock pin, so the pin itself is the place.
 proc delay_pin {iterm count tag} {
   global cts
   set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
+  lassign [$iterm getAvgXY] found x y
   for {set stage 0} {$stage < $count} {incr stage} {
     set name ${tag}_delay_[incr ::delay_buffers]
     insert_buffer -buffer_cell $cts(delay_buffer) -load_pins [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]] \
