@@ -13,6 +13,8 @@ estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin)
+source $::env(FLOW_DIR)/lib/hold_fix.tcl
+fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_step) $cts(hold_fix_ratio) $cts(hold_margin) 4
 detailed_placement
 estimate_parasitics -placement
 

@@ -76,6 +76,9 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(wire_layer) M5
 set cts(hold_margin) 10
+set cts(hold_fix_buffer) BUFx2_ASAP7_75t_R
+set cts(hold_fix_step) 11.0
+set cts(hold_fix_ratio) 3.0
 set cts(macro_clock_pin) clk
 set cts(macro_leaf_reach) 30.0
 set cts(delay_buffer) BUFx4_ASAP7_75t_L

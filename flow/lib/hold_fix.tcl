@@ -1,0 +1,61 @@
+# Hold misses that repair_timing leaves (RSZ-0064) end on a pin whose driving gate also carries a path with
+# little setup slack, such as a macro write-data pin behind its merge multiplexer. repair_timing buffers only
+# the endpoint's net, which setup forbids. Here delay buffers go further back on the short path, at the last
+# pin whose setup slack covers them.
+proc hold_fix_pin {path needed setup_per_hold margin} {
+  set points [lreverse [get_property $path points]]
+  foreach point [lrange $points 0 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input"} continue
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup > $needed * $setup_per_hold + $margin} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# ports and asynchronous pins keep their own budgets
+proc hold_fix_endpoint {end} {
+  set name [get_full_name $end]
+  if {[llength [get_ports -quiet $name]]} {
+    return 0
+  }
+  return [expr {![regexp {/(SETN|RESETN|SN|RN|CLK)$} $name]}]
+}
+
+# step: the buffer's delay at the fast corner in ps; setup_per_hold: its delay at the slow corner over that
+proc fix_hold_paths {buffer step setup_per_hold margin rounds} {
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set end [get_property $path endpoint]
+      if {[hold_fix_endpoint $end]} {
+        lappend ends $end
+      }
+    }
+    if {![llength $ends]} break
+    set left 0
+    foreach end $ends {
+      set path [lindex [find_timing_paths -path_delay min -to $end -endpoint_path_count 1] 0]
+      set needed [expr {$margin - [get_property $path slack]}]
+      if {$needed <= 0} continue
+      set pin [hold_fix_pin $path $needed $setup_per_hold $margin]
+      if {$pin eq ""} {
+        incr left
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      for {set count [expr {int(ceil($needed / double($step)))}]} {$count > 0} {incr count -1} {
+        set name hold_fix_[incr ::hold_fix_buffers]
+        insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
+        incr inserted
+      }
+    }
+    puts "hold_fix: round $round, [llength $ends] endpoints under [format %.1f $margin] ps, $left with no pin to spare"
+  }
+  puts "hold_fix: $inserted delay buffers"
+}
+set ::hold_fix_buffers 0
