@@ -55,8 +55,10 @@ proc read_sdc_strict {file} {
   }
 }
 
-proc load_stage {corners} {
+# Port budgets count from the built tree once it exists, so every stage after it passes 1.
+proc load_stage {corners {clock_tree_built 0}} {
   global stage_in
+  set ::clock_tree_built $clock_tree_built
   read_db $stage_in
   read_kit_libs $corners
   set_kit_rc

@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
-set ::clock_tree_built 1
-load_stage {slow fast}
+load_stage {slow fast} 1
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_DIR)/eco.tcl
 

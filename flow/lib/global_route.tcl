@@ -1,8 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
-# port budgets count from the built tree
-set ::clock_tree_built 1
-load_stage {slow fast}
+load_stage {slow fast} 1
 set_dont_use $place(dont_use)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(min_clock_layer)-$route(max_clock_layer)
