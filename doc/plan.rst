@@ -417,7 +417,14 @@ north  2, 3       R180, MX, R180, MX in each   address and control ends to the s
 =====  =========  ===========================  ===================================
 
 Every macro therefore has its pins facing its pair's channel and its address
-and control pins at the end nearer the central band. Bank 3 sits 27 um below
+and control pins at the end nearer the central band.
+
+The macro pins are 24 nm squares on M4, 288 nm apart. Each row is moved from
+the core edge by the smallest step, under 48 nm, that puts the pin centres on
+M4 tracks (48 nm pitch), since the router finds no planar access to a pin off
+its track and, with only vias from M5, failed on whole pin columns (run r06,
+DRT-0255). The south row stands 24 nm above the core edge, bank 2 18 nm below
+the north edge, and bank 3 6 nm above its lowered line. Bank 3 sits 27 um below
 the north edge, clear of the 25 x 25 um keep-out at the northeast corner,
 which is a placement blockage and a routing blockage on M1 to M7. The whole
 bank moves, so its two pairs and channels stay aligned. The strip above bank
@@ -502,7 +509,11 @@ The tree is built in three steps:
 3. The builder leaves its leaves and gated subtrees a few hundred ps apart.
    Every leaf net, gated or not, and every macro pin that arrives before the
    median leaf is delayed by buffers at its driver's input to that median.
-   Leaves that arrive later stay as they are.
+   Leaves that arrive later stay as they are. The buffers are placed at the
+   pin that they delay. Placed at a macro's origin, a corner up to 84 um from
+   its clock pin, they made each macro clock run out and back over one long
+   wire, whose delay does not scale with the corner, so the macros were
+   clocked up to 132 ps after their capture registers at FF (run r07).
 
 ``clk_cfg`` enters on the east edge. Its leaves are balanced in step 3 to the
 same target as those of ``clk_core``, which delays the tree to the insertion
@@ -682,6 +693,14 @@ They are budgeted beside the pins, in the channels (about 36 um2 each) and next
 to the replacement macros. If the 10% typical-view derate is also applied to
 the hold check, the need grows by 5 ps to 33 ps, which one buffer just meets
 and two meet with room.
+
+The write-data pins need more than this in practice, because the skew at FF
+between a macro and its capture registers is larger than the allowance. The
+merge gate that drives each ``wd_in`` pin also joins the long U-stage path,
+whose setup slack is small, so ``repair_timing`` cannot buffer the pin's net
+(RSZ-0064). After it, the clock stage walks each remaining hold path back to
+the last pin whose setup slack covers the delay and puts ``BUFx2_ASAP7_75t_R``
+delay buffers there, about 11 ps each at FF and 33 ps at SS.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
