@@ -81,6 +81,16 @@ without macros.
      - not reached
      - 10,791 after the tree
      - `r06_first_pass`_
+   * - r07 macro pins on tracks, first detailed route
+     - fcd2f8d
+     - detailed route, first iteration of several; stopped in the second
+     - -0.7 (global route)
+     - -1.8 (global route)
+     - -61.3 at global route, repaired after the tree only
+     - 59 congested edges left
+     - 32,912 after the first iteration
+     - 10,505 after global route
+     - `r07_routed`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -88,3 +98,4 @@ without macros.
 .. _r04_cts_first: r04_cts_first.rst
 .. _r05_cts_options: r05_cts_options.rst
 .. _r06_first_pass: r06_first_pass.rst
+.. _r07_routed: r07_routed.rst

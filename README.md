@@ -13,20 +13,24 @@ most one data-array command. The specification is in `doc/`.
 Placed floorplan of run r03: tag macros in two rows at the south and north
 edges, replacement macros in the band between them, the keep-out at the
 northeast corner. No routed picture exists yet, because detailed routing has
-not finished (run r06).
+not finished (run r07).
 
 ## Status
 
-Not signed off, and not yet routed. The RTL is frozen. In the first full
-pass (run r06) the scan chains were stitched, the clock tree was built and
-balanced, and the block was globally routed, but detailed routing stopped on
-macro pins that it could not reach (DRT-0255 at the pin edges of the macros),
-so there is no GDS yet and the sign-off command has not been run whole on a
-routed layout. The failures sit in fixed pin columns of 11 of the 20 macros,
-and their cause is still open; the run record r06 gives what was tried.
-Bench, coverage and mutant figures are from CI on the commit of this README;
-layout figures are from run r06, whose flow scripts are those of commit
-79a6f25.
+Not signed off, and not yet routed to the end. The RTL is frozen. Run r06
+stopped in detailed routing on macro pins that the router could not reach
+(DRT-0255). Run r07 found the cause: the macro pins lay between M4 tracks,
+so the router had no planar access to them. The floorplan now puts every
+macro row's pins on the tracks, and the router finds planar access at all
+4,828 macro pins. Its first detailed route finished the first iteration
+(2 h 23 min on 12 threads, 32,912 violations to be worked off, no DRT-0255)
+and was stopped in the second. There is no GDS yet, and the sign-off
+command has not been run whole on a routed layout. Run r07 also moved the
+clock stage's delay buffers to the pins they delay, repaired setup after
+global routing (-0.7 ps at SS there), and added a hold fix for the macro
+write-data pins that has not yet run in a full pass. Bench, coverage and
+mutant figures are from CI on the commit of this README; layout figures are
+from run r07, whose flow scripts are those of commit fcd2f8d.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -37,18 +41,18 @@ layout figures are from run r06, whose flow scripts are those of commit
 | coverage, lines and branches | at least 90% | 100%, 100% | `signoff run --only coverage` (CI) |
 | mutants caught, all and control | at least 85% and 70% | pass (default draw) | `signoff run --only mutants` (CI) |
 | no unknown control output after reset | none | none over 608 cycles (RTL) | `make four-state` (CI) |
-| scan shift through all 16 chains | every chain | 16 of 16 chains pass | `make scan-shift` on the r06 global-route netlist |
-| starting utilization | 53% | 53.01% (58.17% placed after the tree) | r06 `check_floorplan` |
-| aspect (height over width) | 1.25 | 1.2497 | r06 |
-| keep-out, 25 x 25 um northeast, M1 to M7 | clear | clear after global routing | r06 `check_floorplan` |
-| SLVT share of cells | at most 35% | 10.9% of 71,937 cells | r06 `vt-share` after global routing |
-| cells | about 48,000 | 49,319 synthesized; 71,937 with scan, tree and repair | r03, r06 |
-| setup at SS with OCV | met | -88.6 ps after global routing (TNS -5,729 ps) | r06, flow's own timing |
-| hold at SS and FF | met | -76.8 ps after global routing (repaired after the tree, not after global routing) | r06, flow's own timing |
-| clock leaves at SS | balanced | 525 to 662 ps mean arrival per leaf | r06 clock stage |
+| scan shift through all 16 chains | every chain | 16 of 16 chains pass | `make scan-shift` on the r07 global-route netlist |
+| starting utilization | 53% | 53.01% (57.71% placed after global routing) | r07 `check_floorplan` |
+| aspect (height over width) | 1.25 | 1.2497 | r07 |
+| keep-out, 25 x 25 um northeast, M1 to M7 | clear | clear after global routing | r07 `check_floorplan` |
+| SLVT share of cells | at most 35% | 11.9% of 67,932 cells | r07 `vt-share` after global routing |
+| cells | about 48,000 | 49,319 synthesized; 67,932 with scan, tree and repair | r03, r07 |
+| setup at SS with OCV | met | -0.7 ps after global routing (TNS -1.8 ps) | r07, flow's own timing |
+| hold at SS and FF | met | -61.3 ps after global routing (TNS -6,355 ps), 450 of 595 misses at macro write-data pins | r07, flow's own timing |
+| clock leaves at SS | balanced | 522 to 622 ps mean arrival per leaf | r07 clock stage |
 | farthest-bank paths (T, O, U loop) | met | placed only: +637, +539, +358 ps (r03) | not run on signed-off timing |
 | static IR drop per rail | at most 3% | not run | |
-| signals M1 to M7, power M8 and M9 | held | held after global routing | r06 `check_floorplan` |
+| signals M1 to M7, power M8 and M9 | held | held after global routing | r07 `check_floorplan` |
 | DRC, LVS, antennas | clean | not run, no GDS | |
 
 ## RTL freeze
