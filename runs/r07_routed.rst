@@ -109,8 +109,9 @@ branch, ahead of the gate, is the fix; it is the next step after this pass.
 That fix is now in the clock stage (``flow/lib/hold_fix.tcl``, after
 ``repair_timing -hold``). Tried on this pass's clock-stage database at
 placement estimates, it took hold at FF from -42.6 ps (TNS -2,461 ps) to
-+9.0 ps with 1,709 buffers, while setup TNS moved by 563 ps and WNS not at
-all. It has not yet run in a full pass. A first trial on the globally routed
++9.0 ps with 1,709 buffers, while setup WNS and TNS at SS stayed as they
+were (-45.9 ps and -10,973 ps in that session, which reads the stage's
+output without its repairs' last estimate). It has not yet run in a full pass. A first trial on the globally routed
 database read -1,277 ps of setup afterwards, which was the new nets without
 parasitics: once the wires were estimated again it read -29.9 ps, with hold
 at +10.0 ps. At placement estimates the new nets are estimated as the

@@ -2,13 +2,13 @@
 # little setup slack, such as a macro write-data pin behind its merge multiplexer. repair_timing buffers only
 # the endpoint's net, which setup forbids. Here delay buffers go further back on the short path, at the last
 # pin whose setup slack covers them.
-proc hold_fix_pin {path needed setup_per_hold margin} {
+proc hold_fix_pin {path added setup_per_hold margin} {
   set points [lreverse [get_property $path points]]
   foreach point [lrange $points 0 end-1] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "input"} continue
     set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup > $needed * $setup_per_hold + $margin} {
+    if {$setup ne "" && $setup > $added * $setup_per_hold + $margin} {
       return $pin
     }
   }
@@ -41,14 +41,15 @@ proc fix_hold_paths {buffer step setup_per_hold margin rounds} {
       set path [lindex [find_timing_paths -path_delay min -to $end -endpoint_path_count 1] 0]
       set needed [expr {$margin - [get_property $path slack]}]
       if {$needed <= 0} continue
-      set pin [hold_fix_pin $path $needed $setup_per_hold $margin]
+      set count [expr {int(ceil($needed / double($step)))}]
+      set pin [hold_fix_pin $path [expr {$count * $step}] $setup_per_hold $margin]
       if {$pin eq ""} {
         incr left
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      for {set count [expr {int(ceil($needed / double($step)))}]} {$count > 0} {incr count -1} {
+      for {} {$count > 0} {incr count -1} {
         set name hold_fix_[incr ::hold_fix_buffers]
         insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
         incr inserted
