@@ -3,13 +3,13 @@ r07: macro pins on tracks, first detailed route
 
 This pass found the cause of the r06 detailed-routing failure, moved the
 macro delay buffers of the clock stage to their pins, and repaired setup
-after global routing. It ran from the floorplan with the committed scripts.
-The floorplan, power grid and placement stages ran under ``make cts
-THREADS=8``. The clock stage that went on was a run of the committed
-``flow/lib/cts.tcl`` on 6 threads, started before its change was
-committed (see Clock tree), and global routing (8 threads) and detailed
-routing (12 threads) ran stage by stage with the flow's own commands, so
-the build folder's stamps for those stages were not written.
+after global routing. It ran from the floorplan with the scripts of commit
+fcd2f8d. The floorplan, power grid and placement stages ran under ``make
+cts THREADS=8``. The clock stage that went on ran ``flow/lib/cts.tcl`` with
+the changed ``flow/llc_tag/clock.tcl`` on 6 threads, before that change was
+committed (see Clock tree). Global routing (8 threads) and detailed routing
+(12 threads) then ran stage by stage with the flow's own commands, so the
+build folder's stamps for those stages were not written.
 
 Macro pins off the routing grid
 -------------------------------
