@@ -191,10 +191,11 @@ foreach branch $branches {
   }
 }
 
-# tree nets at double width and spacing on M5 and M6
-create_ndr -name clock_double -width {M5 0.048 M6 0.064} -spacing {M5 0.048 M6 0.064}
+# Tree nets keep the minimum width and leave one free track on each side on M5 and M6. The width tables
+# of both layers allow no width between the minimum and five tracks, and a wider wire needs 72 nm spacing.
+create_ndr -name clock_spaced -spacing {M5 0.072 M6 0.096}
 foreach net [$block_db getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    assign_ndr -ndr clock_double -net [$net getName]
+    assign_ndr -ndr clock_spaced -net [$net getName]
   }
 }
