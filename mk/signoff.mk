@@ -21,9 +21,9 @@ test: test-function ci-layout ci-vt four-state four-state-fails
 # The whole sign-off: the flow to GDS from whatever the build folder lacks, every check of the sign-off
 # command, then the project's own scripts on the routed design. Every step runs, and any failure fails.
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
-OWN_CHECKS := check-floorplan-routed vt-share-routed four-state scan-shift farthest-bank
+OWN_CHECKS := check-floorplan-routed vt-share-routed four-state scan-shift farthest-bank farthest-bank-fails
 
-.PHONY: signoff signoff-own check-floorplan-routed vt-share-routed farthest-bank
+.PHONY: signoff signoff-own check-floorplan-routed vt-share-routed farthest-bank farthest-bank-fails
 signoff: gds
 	@status=0; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
@@ -45,7 +45,20 @@ vt-share-routed: $(FINAL_ODB)
 	VT_DB=$(abspath $(FINAL_ODB)) openroad -no_init -exit scripts/vt_share.tcl
 
 # slack of the bank stages at SS, on the parasitics that the sign-off run extracted
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/$(BLOCK)/parasitics/slow.spef
+farthest_bank = FINAL_DB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(1)) \
+	FLOW_DIR=$(CURDIR)/flow BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(REPORTS)) \
+	openroad -no_init -exit scripts/farthest_bank.tcl
 farthest-bank: $(FINAL_ODB)
-	FINAL_DB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(SIGNOFF_OUT)/$(BLOCK)/parasitics/slow.spef) \
-		FLOW_DIR=$(CURDIR)/flow BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(REPORTS)) \
-		openroad -no_init -exit scripts/farthest_bank.tcl
+	$(call farthest_bank,$(SIGNOFF_SPEF))
+
+# the check must fail once every capacitance is ten times too large
+FAR_CASE := $(CHECKS_DIR)/farthest_bank_x10
+farthest-bank-fails: $(FINAL_ODB)
+	@mkdir -p $(FAR_CASE)
+	python3 tests/cases/spef_scale.py $(SIGNOFF_SPEF) $(FAR_CASE)/slow_x10.spef 10
+	@if $(call farthest_bank,$(FAR_CASE)/slow_x10.spef) > $(FAR_CASE)/check.log 2>&1; then \
+		echo "farthest_bank passed a layout with ten times the wire capacitance"; exit 1; fi
+	@grep '^farthest_bank:' $(FAR_CASE)/check.log
+	@grep -q '^farthest_bank: FAIL' $(FAR_CASE)/check.log
+	@echo "farthest_bank failed on the bad case, as it must"

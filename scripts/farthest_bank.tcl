@@ -9,8 +9,6 @@ if {![file exists $::env(SPEF)]} {
 read_db $::env(FINAL_DB)
 read_kit_libs slow
 set_kit_rc
-read_sdc constraints/llc_tag_func.sdc
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/llc_tag_func.sdc
 set_propagated_clock [all_clocks]
