@@ -191,11 +191,22 @@ foreach branch $branches {
   }
 }
 
-# Tree nets keep the minimum width and leave one free track on each side on M5 and M6. The width tables
-# of both layers allow no width between the minimum and five tracks, and a wider wire needs 72 nm spacing.
+# Trunk and branch nets keep the minimum width and leave one free track on each side on M5 and M6. The
+# width tables of both layers allow no width between the minimum and five tracks. Leaf nets, which reach
+# registers and macros, keep the default rule, since spaced leaves of the request queue's 32 gated subtrees
+# crowded the centre of the band.
 create_ndr -name clock_spaced -spacing {M5 0.072 M6 0.096}
 foreach net [$block_db getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![regexp {^ICG} [$master getName]]))} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
     assign_ndr -ndr clock_spaced -net [$net getName]
   }
 }
