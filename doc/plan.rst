@@ -491,10 +491,13 @@ Clock trees
 The ``clk_core`` tree starts at the middle of the south edge and runs a trunk
 north over the gap between banks 0 and 1 to the centre of the band. From there
 it fans out to leaf clusters. Each clock gate's output gets a subtree of its
-own. Clock nets are routed on M4 to M7 at minimum width, with one free track
-on each side on M5 and M6 (72 nm and 96 nm spacing). The width tables of M5
-and M6 allow no width between the minimum and five tracks, so the double-width
-rule of run r07 drew wires that no router can make legal. Held to M5 and M6 alone, the clock took the tracks that signals
+own. Clock nets are routed on M4 to M7 at minimum width. Trunk and branch
+nets keep one free track on each side on M5 and M6 (72 nm and 96 nm
+spacing). Leaf nets, which reach registers and macros, take the default
+rule, because spaced leaves of the request queue's 32 gated subtrees crowded
+the centre of the band. The width tables of M5 and M6 allow no width between
+the minimum and five tracks, so the double-width rule of run r07 drew wires
+that no router can make legal. Held to M5 and M6 alone, the clock took the tracks that signals
 need to cross the macro rows, and the global route of run r06 lost 647 ps of
 setup slack against 89 ps with M4 to M7.
 
