@@ -24,9 +24,10 @@ FINAL_ODB := $(BUILD_DIR)/6_final.odb
 OWN_CHECKS := check-floorplan-routed vt-share-routed four-state scan-shift farthest-bank farthest-bank-fails
 
 .PHONY: signoff signoff-own check-floorplan-routed vt-share-routed farthest-bank farthest-bank-fails
+SIGNOFF_CORES ?= 14
 signoff: gds
 	@status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 

@@ -91,7 +91,8 @@ set route(max_layer) M7
 set route(min_clock_layer) M4
 set route(max_clock_layer) M7
 set route(adjustment) 0.25
-# The first full pass stops the detailed router after its first iteration, which alone ran for over two hours.
+# The first full pass stops the detailed router after its second iteration (numbered 0 and 1), since the first
+# alone ran for over an hour.
 set route(end_iteration) 1
 
 # path report, by instance path
