@@ -91,9 +91,11 @@ set route(max_layer) M7
 set route(min_clock_layer) M4
 set route(max_clock_layer) M7
 set route(adjustment) 0.25
-# The first full pass stops the detailed router after its second iteration (numbered 0 and 1), since the first
-# alone ran for over an hour.
-set route(end_iteration) 1
+
+# detailed routing
+# The first full pass stops the detailed router after its first iteration. The router counts from 0 and
+# stops after the iteration numbered here, and its second iteration ran for over four hours.
+set detail(end_iteration) 0
 
 # path report, by instance path
 set report(issue) {^u_arbiter\.a_}
