@@ -104,4 +104,10 @@ set report(result) {u_bank\.result_}
 set report(port) {^u_out\.}
 
 # finishing
-set finish(fillers) {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer matches each gap to its neighbours' threshold-voltage implant, so every flavour is listed.
+set finish(fillers) {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend finish(fillers) ${cell}_ASAP7_75t_$vt
+  }
+}
