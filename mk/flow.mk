@@ -150,7 +150,7 @@ check-floorplan-fails: $(PLACED_ODB)
 flow-clean:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v
 
-# the layout picture in the README, from the final DEF
-picture: $(BUILD_DIR)/6_final.odb
-	PICTURE_DEF=$(abspath $(BUILD_DIR)/6_final.def) PICTURE_PNG=$(abspath doc/images/llc_tag_routed.png) \
+# the layout picture in the README, from the GDS
+picture: $(BUILD_DIR)/6_final.gds
+	PICTURE_GDS=$(abspath $(BUILD_DIR)/6_final.gds) PICTURE_PNG=$(abspath doc/images/llc_tag_routed.png) \
 		klayout -zz -r scripts/layout_picture.py

@@ -1,21 +1,18 @@
 import os
 import pya
 
-source = os.environ["PICTURE_DEF"]
-image = os.environ["PICTURE_PNG"]
-platform = os.path.expandvars("$FLOW_HOME/platforms/asap7")
-
-options = pya.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.macro_resolution_mode = 1
-lefdef.read_lef_with_def = False
-lefdef.lef_files = [os.path.join(platform, "lef", name) for name in sorted(os.listdir(os.path.join(platform, "lef")))
-                    if name.endswith(".lef") and ("tech" in name or "_R_" in name or "_L_" in name or "_SL_" in name or name.startswith("fakeram_256x"))]
-lefdef.lef_files.sort(key=lambda path: "tech" not in path)
-
+# the routing layers and the outline, from the GDS so that the kit's layer colours apply
 view = pya.LayoutView()
-view.load_layout(source, options, True)
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+view.load_layout(os.environ["PICTURE_GDS"], True)
+view.load_layer_props(os.path.expandvars("$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp"))
+shown = {"M4 drawing", "M5 drawing", "M6 drawing", "M7 drawing", "BOUNDARY drawing"}
+layer = view.begin_layers()
+while not layer.at_end():
+    props = layer.current()
+    props.visible = " ".join(props.name.split()[3:]) in shown
+    view.set_layer_properties(layer, props)
+    layer.next()
+
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 600, 750)
+view.save_image(os.environ["PICTURE_PNG"], 900, 1125)
