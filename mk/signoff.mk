@@ -46,7 +46,7 @@ vt-share-routed: $(FINAL_ODB)
 	VT_DB=$(abspath $(FINAL_ODB)) openroad -no_init -exit scripts/vt_share.tcl
 
 # slack of the bank stages at SS, on the parasitics that the sign-off run extracted
-SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/$(BLOCK)/parasitics/slow.spef
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/$(BLOCK)/parasitics/SS.spef
 farthest_bank = FINAL_DB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(1)) \
 	FLOW_DIR=$(CURDIR)/flow BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(REPORTS)) \
 	openroad -no_init -exit scripts/farthest_bank.tcl

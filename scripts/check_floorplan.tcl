@@ -146,8 +146,9 @@ foreach net [$block_db getNets] {
       }
     }
   }
+  # the wire's bounding box comes back as an optional that Tcl cannot read, so every wire is decoded
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] $keepout]} {
+  if {$wire ne "NULL"} {
     foreach segment [wire_segments $wire] {
       lassign $segment layer x1 y1 x2 y2
       if {$layer in $floorplan(keepout_layers) && $x1 <= [lindex $keepout 2] && $x2 >= [lindex $keepout 0] && $y1 <= [lindex $keepout 3] && $y2 >= [lindex $keepout 1]} {

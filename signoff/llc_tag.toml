@@ -23,6 +23,25 @@ sdc = ["constraints/llc_tag_func.sdc"]
 name = "shift"
 sdc = ["constraints/llc_tag_shift.sdc"]
 
+# The port answers only OKAY (0) and SLVERR (2), so bit 0 of each response is tied low.
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, whose low bit is 0"
+
+# each reset input is released through a two-stage synchronizer in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1"]
+reason = "asynchronous assert, synchronous release on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset_sync_cfg.stage1"]
+reason = "asynchronous assert, synchronous release on clk_cfg"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

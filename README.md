@@ -8,52 +8,53 @@ up in one of four tag banks (sixteen `fakeram_256x128` tag macros and four
 dueling and a bypass predictor, and answers every op with one response and at
 most one data-array command. The specification is in `doc/`.
 
-![placed floorplan](doc/images/llc_tag_placed.png)
+![routed layout](doc/images/llc_tag_routed.png)
 
-Placed floorplan of run r03: tag macros in two rows at the south and north
-edges, replacement macros in the band between them, the keep-out at the
-northeast corner. No routed picture exists yet, because detailed routing has
-not finished (run r07).
+Routed layout of run r08, M4 to M7 only: tag macros in two rows at the south
+and north edges with their pin channels between pairs, replacement macros
+in the band between the rows, the keep-out at the northeast corner. The
+detailed route of this run stopped after its first iteration, so the wiring
+still has violations.
 
 ## Status
 
-Not signed off, and not yet routed to the end. The RTL is frozen. Run r06
-stopped in detailed routing on macro pins that the router could not reach
-(DRT-0255). Run r07 found the cause: the macro pins lay between M4 tracks,
-so the router had no planar access to them. The floorplan now puts every
-macro row's pins on the tracks, and the router finds planar access at all
-4,828 macro pins. Its first detailed route finished the first iteration
-(2 h 23 min on 12 threads, 32,912 violations to be worked off, no DRT-0255)
-and was stopped in the second. There is no GDS yet, and the sign-off
-command has not been run whole on a routed layout. Run r07 also moved the
-clock stage's delay buffers to the pins they delay, repaired setup after
-global routing (-0.7 ps at SS there), and added a hold fix for the macro
-write-data pins that has not yet run in a full pass. Bench, coverage and
-mutant figures are from CI on the commit of this README; layout figures are
-from run r07, whose flow scripts are those of commit fcd2f8d.
+Not signed off. The RTL is frozen. Run r08 is the first pass to reach GDS
+and the first whole sign-off run on a routed layout. Its detailed route is
+capped at the first iteration, which took 1 h 12 min on 14 threads and left
+25,596 violations; a second iteration ran at about four hours' pace, so
+routing to a clean layout is the main open item. The sign-off run on the
+r08 layout failed in routing, DRC and LVS (the unfinished route), slack
+(setup -63.8 ps at SS; hold -33.0 ps at SS and -25.0 ps at FF), slew (50
+pins at SS), structure and crossings (two configuration entries, since
+added). Equivalence, the gate-level bench on the final netlist, placement,
+macros, grid and parasitics passed. Bench, coverage and mutant figures are
+from CI on the commit of this README; layout figures are from run r08,
+whose flow scripts are those of commit b3ff1d7.
 
 | target | required | measured | run |
 |---|---|---|---|
 | lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | bench `+test=workload` |
 | hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | bench `+test=latency` |
 | bench runs | all pass | 16 of 16 items | `signoff run --only bench` (CI) |
-| bench on the synthesized and final netlists | all pass | 12 of 12 items on the synthesized netlist; no final netlist yet | `signoff run --only size,gatesim` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | r08 sign-off run, gatesim |
+| final netlist equal to the synthesized one | proved | 6 of 6 items | r08 sign-off run, equiv |
 | coverage, lines and branches | at least 90% | 100%, 100% | `signoff run --only coverage` (CI) |
 | mutants caught, all and control | at least 85% and 70% | pass (default draw) | `signoff run --only mutants` (CI) |
 | no unknown control output after reset | none | none over 608 cycles (RTL) | `make four-state` (CI) |
-| scan shift through all 16 chains | every chain | 16 of 16 chains pass | `make scan-shift` on the r07 global-route netlist |
-| starting utilization | 53% | 53.01% (57.71% placed after global routing) | r07 `check_floorplan` |
-| aspect (height over width) | 1.25 | 1.2497 | r07 |
-| keep-out, 25 x 25 um northeast, M1 to M7 | clear | clear after global routing | r07 `check_floorplan` |
-| SLVT share of cells | at most 35% | 11.9% of 67,932 cells | r07 `vt-share` after global routing |
-| cells | about 48,000 | 49,319 synthesized; 67,932 with scan, tree and repair | r03, r07 |
-| setup at SS with OCV | met | -0.7 ps after global routing (TNS -1.8 ps) | r07, flow's own timing |
-| hold at SS and FF | met | -61.3 ps after global routing (TNS -6,355 ps), 450 of 595 misses at macro write-data pins | r07, flow's own timing |
-| clock leaves at SS | balanced | 522 to 622 ps mean arrival per leaf | r07 clock stage |
-| farthest-bank paths (T, O, U loop) | met | placed only: +637, +539, +358 ps (r03) | not run on signed-off timing |
-| static IR drop per rail | at most 3% | not run | |
-| signals M1 to M7, power M8 and M9 | held | held after global routing | r07 `check_floorplan` |
-| DRC, LVS, antennas | clean | not run, no GDS | |
+| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | `make scan-shift` on the r08 final netlist |
+| starting utilization | 53% | 53.01% (57.80% placed) | r08 `check_floorplan` on the routed database |
+| aspect (height over width) | 1.25 | 1.2497 | r08 |
+| SLVT share of cells | at most 35% | 11.8% of 68,704 cells | r08 `vt-share` on the routed database |
+| cells | about 48,000 | 49,319 synthesized; 68,634 with scan, tree and repair | r03, r08 |
+| setup at SS with OCV | met | -63.8 ps, 73 of 26,200 endpoints (TNS -1,198 ps) | r08 sign-off run, slack |
+| hold at SS, TT and FF | met | -33.0, -24.4 and -25.0 ps; 297 endpoints miss at FF (TNS -1,419 ps) | r08 sign-off run, slack |
+| slew | within Liberty and SDC limits | 50 pins over at SS, worst 387 ps against 320 ps | r08 sign-off run, electrical |
+| clock leaves at SS | balanced | 522 to 622 ps mean arrival per branch | r08 clock stage |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +579.3, O +469.2, U loop +322.9 ps at SS | r08 `farthest-bank` on the sign-off parasitics |
+| static IR drop per rail | at most 3% | IR_DROP | r08 sign-off run, ir |
+| signals M1 to M7, power M8 and M9 | held | held: signals up to M7, supply pins on M9 | r08 `check_floorplan` |
+| DRC, LVS | clean | DRC_LVS | r08 sign-off run |
+| detailed-route violations | none | 25,596 after the first iteration | r08 |
 
 ## RTL freeze
 
