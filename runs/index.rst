@@ -91,6 +91,16 @@ without macros.
      - 32,912 after the first iteration
      - 10,505 after global route
      - `r07_routed`_
+   * - r08 clock routing rule, first GDS
+     - b3ff1d7
+     - GDS, detailed route stopped after its first iteration; whole sign-off run
+     - -63.8 (sign-off, extracted)
+     - -1,198 (sign-off, extracted)
+     - -33.0 at SS, -25.0 at FF (sign-off, extracted)
+     - 9 congested edges left
+     - 25,596 after the first iteration; 1,629 shorts in LVS
+     - 10,563 final
+     - `r08_first_gds`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -99,3 +109,4 @@ without macros.
 .. _r05_cts_options: r05_cts_options.rst
 .. _r06_first_pass: r06_first_pass.rst
 .. _r07_routed: r07_routed.rst
+.. _r08_first_gds: r08_first_gds.rst

@@ -106,8 +106,8 @@ Sign-off run
 ``make signoff`` ran ``signoff run signoff/llc_tag.toml -j 14 --record`` on
 this layout. Bench, coverage, mutants, size, design, placement, grid,
 macros, equivalence (6 of 6), the gate-level bench on the synthesized and
-final netlists (24 of 24), parasitics, corners and power passed. These
-failed:
+final netlists (24 of 24), parasitics, corners, power, IR drop (0.94% on VDD and 0.92% on VSS at
+117 mW), sdc, constrained, exceptions and the RTL match passed. These failed:
 
 ==============  ==========================================================
 check           result
@@ -115,7 +115,12 @@ check           result
 slack           setup -63.8 ps at SS over 73 endpoints; hold -33.0 ps at
                 SS, -24.4 ps at TT and -25.0 ps at FF over 297 endpoints
 electrical      50 pins over the 320 ps slew limit at SS, worst 387 ps
+clocks          clock-pin slew at TT up to 80.2 ps against 60 ps, at 17
+                of 11,824 register clock pins
 lvs             1,629 shorts, VDD to VSS among them
+drc             13 of 16 rule items fail in the 134 of the die's 667
+                windows that the deck drew, most of them M4 bends (192),
+                M4 spacing (350) and V4 spacing (238)
 structure       ``cfg_bresp[0]`` and ``cfg_rresp[0]`` constant, not listed
 crossings       the two reset synchronizers not listed
 ==============  ==========================================================

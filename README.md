@@ -23,10 +23,10 @@ and the first whole sign-off run on a routed layout. Its detailed route is
 capped at the first iteration, which took 1 h 12 min on 14 threads and left
 25,596 violations; a second iteration ran at about four hours' pace, so
 routing to a clean layout is the main open item. The sign-off run on the
-r08 layout failed in routing, DRC and LVS (the unfinished route), slack
+r08 layout failed in routing, DRC and LVS (the unfinished route), clock-pin slew at TT, slack
 (setup -63.8 ps at SS; hold -33.0 ps at SS and -25.0 ps at FF), slew (50
 pins at SS), structure and crossings (two configuration entries, since
-added). Equivalence, the gate-level bench on the final netlist, placement,
+added, with which both pass in a run of their own). Equivalence, the gate-level bench on the final netlist, placement,
 macros, grid and parasitics passed. Bench, coverage and mutant figures are
 from CI on the commit of this README; layout figures are from run r08,
 whose flow scripts are those of commit b3ff1d7.
@@ -50,10 +50,11 @@ whose flow scripts are those of commit b3ff1d7.
 | hold at SS, TT and FF | met | -33.0, -24.4 and -25.0 ps; 297 endpoints miss at FF (TNS -1,419 ps) | r08 sign-off run, slack |
 | slew | within Liberty and SDC limits | 50 pins over at SS, worst 387 ps against 320 ps | r08 sign-off run, electrical |
 | clock leaves at SS | balanced | 522 to 622 ps mean arrival per branch | r08 clock stage |
+| clock-pin slew at TT | at most 60 ps | up to 80.2 ps at 17 of 11,824 register clock pins | r08 sign-off run, clocks |
 | farthest-bank paths (T, O, U loop) | met | bank 2: T +579.3, O +469.2, U loop +322.9 ps at SS | r08 `farthest-bank` on the sign-off parasitics |
-| static IR drop per rail | at most 3% | IR_DROP | r08 sign-off run, ir |
+| static IR drop per rail | at most 3% | 0.94% on VDD (5.9 mV), 0.92% on VSS (5.8 mV), at 117 mW | r08 sign-off run, ir |
 | signals M1 to M7, power M8 and M9 | held | held: signals up to M7, supply pins on M9 | r08 `check_floorplan` |
-| DRC, LVS | clean | DRC_LVS | r08 sign-off run |
+| DRC, LVS | clean | DRC: 13 rule items fail in the 134 of 667 windows checked (M4 bends and spacing, V4 spacing); LVS: 1,629 shorts | r08 sign-off run |
 | detailed-route violations | none | 25,596 after the first iteration | r08 |
 
 ## RTL freeze
@@ -79,7 +80,8 @@ calls it. Open items stand in `signoff/pending`.
 `make signoff` builds the flow to GDS from whatever `build/` lacks, runs
 `signoff run signoff/llc_tag.toml` whole, and then the own checks on the
 routed design: `check_floorplan`, the SLVT share, the four-state simulation,
-the scan shift simulation through all 16 chains and the farthest-bank report.
+the scan shift simulation through all 16 chains, and the farthest-bank report
+with its case that must fail.
 
 ## Tools
 
