@@ -98,7 +98,7 @@ $(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,groute,$(call openroad,4_cts.odb) flow/lib/global_route.tcl)
 
 # Detailed routing runs alone at the end of the flow, so it takes more threads than the other stages. At
-# 14 threads it needs up to about 35 GB.
+# 14 threads it needs about 33 GB.
 ROUTE_THREADS ?= 14
 $(eval $(call stamp,route,$(BUILD_DIR)/5_1_groute.odb flow/lib/route.tcl $(OPENROAD_LIB) $(SDC_FILES),block route detail,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/5_1_groute.odb

@@ -94,7 +94,7 @@ set route(adjustment) 0.25
 
 # detailed routing
 # The first full pass stops the detailed router after its first iteration. The router counts from 0 and
-# stops after the iteration numbered here, and its second iteration ran for over four hours.
+# stops after the iteration numbered here. Its second iteration would have taken about four hours.
 set detail(end_iteration) 0
 
 # path report, by instance path
