@@ -181,6 +181,8 @@ database, standard cells fill 190 to 260 um2 of the squares from x = 80 to
 100 um in the south row, whose channel part is only about 270 um2 (bank 0's
 second pin channel, x = 71.9 to 93.6 um), and up to 287 um2 in the band's
 centre. The same squares hold 400 to 630 of the clock stage's hold buffers
-each, of 9,324 in all, so the hold repair at the macro write-data pins is
-the first thing to shrink. Hold and setup are then repaired on the routed database by a scripted
+each. The final database has 14,212 buffers from ``repair_timing -hold``
+(whose log reports 8,565 insertions) and 759 from the hold fix, 22% of all
+cells, so the hold repair at the macro write-data pins is the first thing
+to shrink. Hold and setup are then repaired on the routed database by a scripted
 ECO stage, which does not exist yet.
