@@ -5,7 +5,9 @@ Every run that decided something, in order. Slack figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 38 ps setup uncertainty, before
 the clock tree (ideal clocks) up to r03 and with the built tree from r04 on.
 Hold is the worst over the slow and fast corners. Area is standard-cell area
-without macros.
+without macros. ``runs/signoff.csv`` holds the main figures of the last
+whole sign-off run, as ``signoff run --record`` (in ``make signoff``) writes
+them.
 
 .. list-table::
    :header-rows: 1

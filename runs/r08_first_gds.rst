@@ -104,7 +104,8 @@ Sign-off run
 ------------
 
 ``make signoff`` ran ``signoff run signoff/llc_tag.toml -j 14 --record`` on
-this layout. Bench, coverage, mutants, size, design, placement, grid,
+this layout, in 37 minutes, with the verdict SIGNOFF FAIL (20 checks passed).
+Its figures are in ``runs/signoff.csv``, which that option writes. Bench, coverage, mutants, size, design, placement, grid,
 macros, equivalence (6 of 6), the gate-level bench on the synthesized and
 final netlists (24 of 24), parasitics, corners, power, IR drop (0.94% on VDD and 0.92% on VSS at
 117 mW), sdc, constrained, exceptions and the RTL match passed. These failed:
@@ -117,6 +118,8 @@ slack           setup -63.8 ps at SS over 73 endpoints; hold -33.0 ps at
 electrical      50 pins over the 320 ps slew limit at SS, worst 387 ps
 clocks          clock-pin slew at TT up to 80.2 ps against 60 ps, at 17
                 of 11,824 register clock pins
+routing         18,731 violations of the LEF's rules (35 of 39 rule
+                items), 7,119 of them M2 end-of-line keep-out
 lvs             1,629 shorts, VDD to VSS among them
 drc             13 of 16 rule items fail in the 134 of the die's 667
                 windows that the deck drew, most of them M4 bends (192),

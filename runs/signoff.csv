@@ -1,0 +1,33 @@
+name,figure,value
+llc_tag,bench_axi_collisions,7
+llc_tag,bench_axi_write_accept_cycles,2
+llc_tag,bench_bypasses,182
+llc_tag,bench_cfg_reset_first_access_cycles,6
+llc_tag,bench_commands,1988
+llc_tag,bench_cycles,4673
+llc_tag,bench_dirty_bypasses,5
+llc_tag,bench_dirty_evictions,161
+llc_tag,bench_latency_cycles,6
+llc_tag,bench_lookups_per_cycle,1
+llc_tag,bench_one_bank_ops_per_cycle,0.5
+llc_tag,bench_ops,4540
+llc_tag,bench_parity_errors,76
+llc_tag,bench_same_set_back_to_back,154
+llc_tag,bench_sameset_pairs,220
+llc_tag,bench_victim_grants_before_request,4
+llc_tag,bench_victim_queue_at_request,15
+llc_tag,bench_workload_end_ns,5966
+llc_tag,bench_workload_start_ns,966
+llc_tag,cell_area_um2,10318.4
+llc_tag,core_area_um2,62006.9
+llc_tag,die_area_um2,63094
+llc_tag,excepted_endpoints,8
+llc_tag,exceptions,10
+llc_tag,hold_slack_ns,-0.032956
+llc_tag,max_delays_ns,3.75
+llc_tag,period_ns,1.25
+llc_tag,power_mw,117.431
+llc_tag,setup_slack_ns,-0.063771
+llc_tag,synth_cells,49319
+llc_tag,timed_endpoints,52674
+llc_tag,wire_length_um,765874

@@ -55,7 +55,7 @@ whose flow scripts are those of commit b3ff1d7.
 | static IR drop per rail | at most 3% | 0.94% on VDD (5.9 mV), 0.92% on VSS (5.8 mV), at 117 mW | r08 sign-off run, ir |
 | signals M1 to M7, power M8 and M9 | held | held: signals up to M7, supply pins on M9 | r08 `check_floorplan` |
 | DRC, LVS | clean | DRC: 13 rule items fail in the 134 of 667 windows checked (M4 bends and spacing, V4 spacing); LVS: 1,629 shorts | r08 sign-off run |
-| detailed-route violations | none | 25,596 after the first iteration | r08 |
+| routing rules | clean | 18,731 violations; 25,596 in the router after its first iteration | r08 sign-off run, routing |
 
 ## RTL freeze
 
