@@ -21,15 +21,19 @@ still has violations.
 Not signed off. The RTL is frozen. Run r08 is the first pass to reach GDS
 and the first whole sign-off run on a routed layout. Its detailed route is
 capped at the first iteration, which took 1 h 12 min on 14 threads and left
-25,596 violations; a second iteration ran at about four hours' pace, so
+25,596 violations. A second iteration ran at about four hours' pace, so
 routing to a clean layout is the main open item. The sign-off run on the
-r08 layout failed in routing, DRC and LVS (the unfinished route), clock-pin slew at TT, slack
-(setup -63.8 ps at SS; hold -33.0 ps at SS and -25.0 ps at FF), slew (50
-pins at SS), structure and crossings (two configuration entries, since
-added, with which both pass in a run of their own). Equivalence, the gate-level bench on the final netlist, placement,
-macros, grid and parasitics passed. Bench, coverage and mutant figures are
-from CI on the commit of this README; layout figures are from run r08,
-whose flow scripts are those of commit b3ff1d7.
+r08 layout (SIGNOFF FAIL, 20 checks passed) failed in routing, DRC and LVS,
+which the unfinished route explains, and in slack (setup -63.8 ps at SS,
+hold -33.0 ps at SS and -25.0 ps at FF), slew (50 pins at SS) and clock-pin
+slew at TT. It also failed in structure and crossings for want of two
+configuration entries, since added, with which both pass in a run of their
+own. Equivalence, the RTL match, the gate-level bench on the final netlist,
+placement, macros, grid, power, IR drop, parasitics and the constraint
+checks passed. Open items stand in `signoff/pending`. Bench, coverage and
+mutant figures are from CI on the commit of this README. Layout figures
+are from run r08 (`runs/r08_first_gds.rst`), whose flow scripts are those
+of commit b3ff1d7.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -45,7 +49,7 @@ whose flow scripts are those of commit b3ff1d7.
 | starting utilization | 53% | 53.01% (57.80% placed) | r08 `check_floorplan` on the routed database |
 | aspect (height over width) | 1.25 | 1.2497 | r08 |
 | SLVT share of cells | at most 35% | 11.8% of 68,704 cells | r08 `vt-share` on the routed database |
-| cells | about 48,000 | 49,319 synthesized; 68,634 with scan, tree and repair | r03, r08 |
+| cells | about 48,000 | 49,319 synthesized; 68,704 with scan, tree and repair | r03, r08 final |
 | setup at SS with OCV | met | -63.8 ps, 73 of 26,200 endpoints (TNS -1,198 ps) | r08 sign-off run, slack |
 | hold at SS, TT and FF | met | -33.0, -24.4 and -25.0 ps; 297 endpoints miss at FF (TNS -1,419 ps) | r08 sign-off run, slack |
 | slew | within Liberty and SDC limits | 50 pins over at SS, worst 387 ps against 320 ps | r08 sign-off run, electrical |
