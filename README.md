@@ -101,7 +101,7 @@ target). Build outputs go to `build/`.
 | `make test` | what CI runs |
 | `make model` | the Murphi models of the protocol and the set pipeline |
 | `make four-state`, `vt-share`, `scan-shift`, `check-floorplan` | own checks, each with a `-fails` target that must fail |
-| `make picture` | a picture of the routed layout, from the final DEF |
+| `make picture` | a picture of the routed layout (M4 to M7), from the GDS |
 
 ## Documents
 
