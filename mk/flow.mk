@@ -89,7 +89,7 @@ $(eval $(call stamp,place,$(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl flow/li
 $(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha | $(BUILD_DIR)/3_1_gplace.odb
 	$(call run_stage,place,$(call openroad,3_1_gplace.odb) flow/lib/place.tcl)
 
-$(eval $(call stamp,cts,$(BUILD_DIR)/3_2_place.odb flow/lib/cts.tcl flow/lib/hold_fix.tcl flow/$(BLOCK)/clock.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place cts,$(OPENROAD_VERSION)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/3_2_place.odb flow/lib/cts.tcl flow/lib/hold_fix.tcl flow/lib/scan_reorder.tcl flow/$(BLOCK)/clock.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth scan place cts,$(OPENROAD_VERSION)))
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha | $(BUILD_DIR)/3_2_place.odb
 	$(call run_stage,cts,$(call openroad,3_2_place.odb) flow/lib/cts.tcl)
 

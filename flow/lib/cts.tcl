@@ -9,12 +9,18 @@ set_propagated_clock [all_clocks]
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc_strict $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/lib/scan_reorder.tcl
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
+
+# The kit's hold buffers give about two and a half times the delay of a BUFx2 at the fast corner for 1.4 times
+# its area, so hold repair needs far fewer cells. They are kept out of every other repair, since they are weak.
+unset_dont_use $cts(hold_buffers)
 repair_timing -hold -hold_margin $cts(hold_margin)
 source $::env(FLOW_DIR)/lib/hold_fix.tcl
 fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_step) $cts(hold_fix_ratio) $cts(hold_margin) 4
+set_dont_use $cts(hold_buffers)
 detailed_placement
 estimate_parasitics -placement
 

@@ -76,9 +76,10 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(wire_layer) M5
 set cts(hold_margin) 10
-set cts(hold_fix_buffer) BUFx2_ASAP7_75t_R
-set cts(hold_fix_step) 11.0
-set cts(hold_fix_ratio) 3.0
+set cts(hold_buffers) {HB*xp67_ASAP7_75t_*}
+set cts(hold_fix_buffer) HB4xp67_ASAP7_75t_R
+set cts(hold_fix_step) 30.0
+set cts(hold_fix_ratio) 2.5
 set cts(macro_clock_pin) clk
 set cts(macro_leaf_reach) 30.0
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
@@ -93,9 +94,8 @@ set route(max_clock_layer) M7
 set route(adjustment) 0.25
 
 # detailed routing
-# The first full pass stops the detailed router after its first iteration. The router counts from 0 and
-# stops after the iteration numbered here. Its second iteration would have taken about four hours.
-set detail(end_iteration) 0
+# The router counts its iterations from 0 and stops after the one numbered here, or earlier once clean.
+set detail(end_iteration) 63
 
 # path report, by instance path
 set report(issue) {^u_arbiter\.a_}
