@@ -362,9 +362,20 @@ flops are left out of the chains. At 32 request-queue entries the design has
 ``clk_cfg`` chain 148.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, each port with a buffer of
-its own. The flops of one clock are cut into vertical strips of equal count,
-one chain a strip, from west to east. Within a strip the chain runs north in
-5 um bands, alternately east and west, so that each flop feeds a neighbour.
+its own. After global placement the flops of one clock are cut into vertical
+strips of equal count, one chain a strip, from west to east. Within a strip
+the chain runs north in 5 um bands, alternately east and west, so that each
+flop feeds a neighbour.
+
+Once the clock tree is built, the chains are stitched again in the order of
+a walk down each clock's tree from its port. At every buffer and clock gate
+the walk takes the nearest flop or subtree next, and the walk is cut into
+chains of equal length. A shift path then joins two flops of one leaf or of
+neighbouring leaves, whose clock paths part late in the tree, so little skew
+and derate lies between them. Stitched by location, most links joined flops
+of different clock gates, and the shift paths made up most of the hold
+repair.
+
 Every scan flop has only an inverted output, so a chain inverts its data once
 a flop. The flow writes each chain's flops in shift order to
 ``reports/scan_chains.txt``, which the scan shift simulation reads.
@@ -699,13 +710,15 @@ to the replacement macros. If the 10% typical-view derate is also applied to
 the hold check, the need grows by 5 ps to 33 ps, which one buffer just meets
 and two meet with room.
 
-The write-data pins need more than this in practice, because the skew at FF
-between a macro and its capture registers is larger than the allowance. The
+Hold repair in the flow uses the kit's hold buffers (``HB1xp67`` to
+``HB4xp67``), which are kept out of every other repair because they are weak.
+``HB4xp67_ASAP7_75t_R`` adds about 36 ps at FF and 73 ps at SS for
+0.102 um2, where ``BUFx2_ASAP7_75t_R`` adds about 15 ps for 0.073 um2. The
 merge gate that drives each ``wd_in`` pin also joins the long U-stage path,
-whose setup slack is small, so ``repair_timing`` cannot buffer the pin's net
-(RSZ-0064). After it, the clock stage walks each remaining hold path back to
-the last pin whose setup slack covers the delay and puts ``BUFx2_ASAP7_75t_R``
-delay buffers there, about 11 ps each at FF and 33 ps at SS.
+whose setup slack is small, so ``repair_timing`` cannot always buffer the
+pin's net (RSZ-0064). For such pins the clock stage walks the hold path back
+to the last pin whose setup slack covers the delay and puts ``HB4xp67`` cells
+there.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -98,15 +98,16 @@ $(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,groute,$(call openroad,4_cts.odb) flow/lib/global_route.tcl)
 
 # Detailed routing runs alone at the end of the flow, so it takes more threads than the other stages. At
-# 14 threads it needs about 33 GB.
+# 14 threads it needs about 33 GB. The final stage routes again after its repairs.
 ROUTE_THREADS ?= 14
 $(eval $(call stamp,route,$(BUILD_DIR)/5_1_groute.odb flow/lib/route.tcl $(OPENROAD_LIB) $(SDC_FILES),block route detail,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/5_1_groute.odb
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(call openroad,5_1_groute.odb) flow/lib/route.tcl)
 
-$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place route finish,$(OPENROAD_VERSION)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl flow/lib/eco_repair.tcl flow/lib/hold_fix.tcl \
+	$(OPENROAD_LIB) $(SDC_FILES),block synth place cts route detail eco finish,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_route.odb
-	$(call run_stage,final,$(call openroad,5_route.odb) flow/lib/finish.tcl)
+	$(call run_stage,final,THREADS=$(ROUTE_THREADS) $(call openroad,5_route.odb) flow/lib/finish.tcl)
 
 # GDS from the final DEF and the kit's cell layouts; the macros have no layout and stay empty
 KIT_DIR = $(FLOW_HOME)/platforms/asap7

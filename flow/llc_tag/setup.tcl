@@ -97,6 +97,13 @@ set route(adjustment) 0.25
 # The router counts its iterations from 0 and stops after the one numbered here, or earlier once clean.
 set detail(end_iteration) 63
 
+# engineering change on the routed database
+set eco(swap_rounds) 6
+set eco(slvt_max) 0.30
+set eco(hold_margin) 5
+set eco(hold_setup_cost) 180
+set eco(hold_rounds) 6
+
 # path report, by instance path
 set report(issue) {^u_arbiter\.a_}
 set report(forward) {u_bank\.f_}

@@ -1,0 +1,123 @@
+# Setup repair on a routed database by threshold-voltage swaps only. The kit's flavours of a cell share
+# its size and pin shapes, so a swap leaves every wire in place and needs no routing.
+proc faster_flavour {master} {
+  foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slower $master]} {
+      return [string range $master 0 end-[string length $slower]]$faster
+    }
+  }
+  return ""
+}
+
+proc flavour_counts {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_* $master] || [string match TAPCELL* $master]} continue
+    incr total
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+  }
+  return [list $total $slvt]
+}
+
+# cells on every failing path move one flavour faster per round, sequential cells excepted
+proc swap_setup_paths {rounds slvt_max} {
+  lassign [flavour_counts] total slvt
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names {}
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend names [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+    }
+    set ends [llength $paths]
+    set round_swaps 0
+    foreach name [lsort -unique $names] {
+      set cell [get_cells $name]
+      set master [get_property [get_property $cell liberty_cell] name]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} $master]} continue
+      set faster [faster_flavour $master]
+      if {$faster eq ""} continue
+      if {[string match *_SL $faster]} {
+        if {$slvt + 1 > $slvt_max * $total} continue
+        incr slvt
+      }
+      replace_cell $cell $faster
+      incr round_swaps
+    }
+    incr swapped $round_swaps
+    puts "eco: round $round, $ends setup endpoints below 0, $round_swaps cells one flavour faster"
+    if {!$round_swaps} break
+  }
+  puts [format "eco: %d threshold-voltage swaps, SLVT %.1f%% of %d cells" $swapped [expr {100.0 * $slvt / $total}] $total]
+}
+
+# Hold repair on a routed database, one delay cell per short path and round, since the cell's delay depends
+# on the pin that it drives. setup_cost is the most that one cell adds at the slow corner, with a weak input
+# slew and a macro pin as its load.
+proc fix_hold_routed {buffer setup_cost margin rounds} {
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set end [get_property $path endpoint]
+      if {[hold_fix_endpoint $end]} {
+        lappend ends $end
+      }
+    }
+    if {![llength $ends]} break
+    set left 0
+    foreach end $ends {
+      set path [lindex [find_timing_paths -path_delay min -to $end -endpoint_path_count 1] 0]
+      if {[get_property $path slack] >= $margin} continue
+      set pin [hold_fix_pin $path 1 $setup_cost $margin]
+      if {$pin eq ""} {
+        incr left
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set name hold_fix_[incr ::hold_fix_buffers]
+      insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name $name
+      incr inserted
+    }
+    puts "eco: hold round $round, [llength $ends] endpoints under [format %.1f $margin] ps, $left with no pin to spare"
+  }
+  puts "eco: $inserted delay cells"
+  return $inserted
+}
+
+# drivers of nets over the slew limit at the slow corner, one flavour faster
+proc swap_slew_drivers {slvt_max} {
+  lassign [flavour_counts] total slvt
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set swapped 0
+  set pins 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    incr pins
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property [get_property $cell liberty_cell] name]
+      set faster [faster_flavour $master]
+      if {$faster eq "" || [regexp {^(ICG|HB)} $master]} continue
+      if {[string match *_SL $faster]} {
+        if {$slvt + 1 > $slvt_max * $total} continue
+        incr slvt
+      }
+      replace_cell $cell $faster
+      incr swapped
+    }
+  }
+  puts "eco: $pins pins over the slew limit, $swapped drivers one flavour faster"
+}
