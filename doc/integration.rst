@@ -19,11 +19,10 @@ same size.
 Views
 -----
 
-Every view is built by ``make`` from a clean checkout, from the one routed
-database, and is written under ``build/``. None is kept in the repository.
-At present ``make gds`` builds the GDS, and ``make final`` the netlist and
-DEF beside the database. The targets for the LEF abstract, the Liberty
-models and the SPEF are not written yet.
+Every view is built by ``make handoff`` from a clean checkout, from the one
+routed database, and is written to ``build/llc_tag/handoff/``. None is kept in
+the repository. Each Liberty model is written in a run of its own, with only
+its corner loaded, from the parasitics that the final stage extracts.
 
 =================  ==========================================================
 view               contents
@@ -38,7 +37,8 @@ Liberty            a timing model of the block at SS, TT and FF in functional
                    mode, with the clock insertion delays of both clocks
 netlist            the final Verilog netlist, with scan chains, clock trees and
                    repair cells
-SPEF               parasitics extracted from the routed layout
+SPEF               parasitics extracted from the routed layout with the kit's
+                   typical rules
 SDC                one file for each mode, ``func`` and ``shift``
 =================  ==========================================================
 

@@ -128,6 +128,10 @@ structure       ``cfg_bresp[0]`` and ``cfg_rresp[0]`` constant, not listed
 crossings       the two reset synchronizers not listed
 ==============  ==========================================================
 
+Capacitance stayed within its limit on every corner (worst 22.8 fF against
+23.04 fF at SS). The antenna check was not applicable, because the kit has no
+antenna rules, so antenna violations were not counted.
+
 The two responses answer only OKAY (0) and SLVERR (2), so their low bits
 are tied low by design, and the reset inputs reach only their
 synchronizers. Both are now listed in the sign-off configuration. The
@@ -148,8 +152,8 @@ hold, replacement macro ``wd_in``            20     FF      -7.3
 
 The flow's own report after extraction read hold at -126.1 ps (TNS
 -102,618 ps) and setup at +160.4 ps. It extracts one corner of RC rules
-while two timing corners are loaded, and disagrees with the sign-off run;
-the cause was not traced, and the sign-off figures are the ones used.
+while two timing corners are loaded, and disagreed with the sign-off run.
+Run r09 traced the cause (the extraction annotated only the first corner).
 
 Own checks
 ----------
