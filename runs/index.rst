@@ -104,6 +104,17 @@ them.
      - 10,563 final
      - `r08_first_gds`_
 
+   * - r09 scan order and hold cells
+     - d2e1242
+     - detailed route, third iteration running when the session stopped
+     - -10.2 (global route)
+     - -114.8 (global route)
+     - -47.4 at global route
+     - 15 congested edges left
+     - 3,495 after the third iteration (router)
+     - 9,781 after global route
+     - `r09_hold_cells`_
+
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
@@ -112,3 +123,4 @@ them.
 .. _r06_first_pass: r06_first_pass.rst
 .. _r07_routed: r07_routed.rst
 .. _r08_first_gds: r08_first_gds.rst
+.. _r09_hold_cells: r09_hold_cells.rst

@@ -66,7 +66,9 @@ set pdn(cut_pitch) {M6 0.078 M8 0.114}
 set pdn(macro_halo) 1.0
 
 # placement
-set place(density) 0.60
+# Cells fill under a third of the core outside the macros. At a target of 0.60 the placer packed the
+# band's centre and bank 0's second channel to 71%, where the router's violations gathered.
+set place(density) 0.45
 set place(padding) 1
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
 set place(setup_margin) 0

@@ -19,21 +19,26 @@ still has violations.
 ## Status
 
 Not signed off. The RTL is frozen. Run r08 is the first pass to reach GDS
-and the first whole sign-off run on a routed layout. Its detailed route is
-capped at the first iteration, which took 1 h 12 min on 14 threads and left
-25,596 violations. A second iteration ran at about four hours' pace, so
-routing to a clean layout is the main open item. The sign-off run on the
-r08 layout (SIGNOFF FAIL, 20 checks passed) failed in routing, DRC and LVS,
-which the unfinished route explains, and in slack (setup -63.8 ps at SS,
-hold -33.0 ps at SS and -25.0 ps at FF), slew (50 pins at SS) and clock-pin
-slew at TT. It also failed in structure and crossings for want of two
-configuration entries, since added, with which both pass in a run of their
-own. Equivalence, the RTL match, the gate-level bench on the final netlist,
-placement, macros, grid, power, IR drop, parasitics and the constraint
-checks passed. Open items stand in `signoff/pending`. Bench, coverage and
-mutant figures are from CI on the commit of this README. Layout figures
-are from run r08 (`runs/r08_first_gds.rst`), whose flow scripts are those
-of commit b3ff1d7.
+and the first whole sign-off run on a routed layout. Its detailed route was
+capped at the first iteration and left 25,596 violations, so it failed in
+routing, DRC and LVS, and it failed in slack (setup -63.8 ps at SS, hold
+-33.0 ps at SS and -25.0 ps at FF), slew (50 pins at SS) and clock-pin slew
+at TT. Equivalence, the RTL match, the gate-level bench on the final
+netlist, placement, macros, grid, power, IR drop, parasitics and the
+constraint checks passed. Open items stand in `signoff/pending`.
+
+Run r09 (`runs/r09_hold_cells.rst`) cut the cells after the clock stage from
+68,634 to 56,687: the scan chains are stitched again in clock-tree order,
+which removed almost every shift hold miss, and hold repair uses the kit's
+hold buffers. Its detailed route runs uncapped. The final stage now times
+the routed database on both corners from its extracted parasitics, which
+match the sign-off run's figures, and repairs it by an ECO script before
+fill. `make handoff` writes the hand-off views.
+
+The figures below are from r08 unless a row names r09. Bench, coverage and
+mutant figures are from CI on the commit of this README. r08's layout
+figures come from the flow scripts of commit b3ff1d7, r09's from those of
+commit d2e1242.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -49,7 +54,7 @@ of commit b3ff1d7.
 | starting utilization | 53% | 53.01% (57.80% placed) | r08 `check_floorplan` on the routed database |
 | aspect (height over width) | 1.25 | 1.2497 | r08 |
 | SLVT share of cells | at most 35% | 11.8% of 68,704 cells | r08 `vt-share` on the routed database |
-| cells | about 48,000 | 49,319 synthesized; 68,704 with scan, tree and repair | r03, r08 final |
+| cells | about 48,000 | 49,319 synthesized; 68,704 with scan, tree and repair (r08); 56,687 after the clock stage (r09) | r03, r08 final, r09 |
 | setup at SS with OCV | met | -63.8 ps, 73 of 26,200 endpoints (TNS -1,198 ps) | r08 sign-off run, slack |
 | hold at SS, TT and FF | met | -33.0, -24.4 and -25.0 ps; 297 endpoints miss at FF (TNS -1,419 ps) | r08 sign-off run, slack |
 | slew | within Liberty and SDC limits | 50 pins over at SS, worst 387 ps against 320 ps | r08 sign-off run, electrical |
@@ -102,6 +107,7 @@ target). Build outputs go to `build/`.
 | `make model` | the Murphi models of the protocol and the set pipeline |
 | `make four-state`, `vt-share`, `scan-shift`, `check-floorplan` | own checks, each with a `-fails` target that must fail |
 | `make picture` | a picture of the routed layout (M4 to M7), from the GDS |
+| `make handoff` | the hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the mode SDC |
 
 ## Documents
 
