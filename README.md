@@ -30,7 +30,10 @@ constraint checks passed. Open items stand in `signoff/pending`.
 Run r09 (`runs/r09_hold_cells.rst`) cut the cells after the clock stage from
 68,634 to 56,687: the scan chains are stitched again in clock-tree order,
 which removed almost every shift hold miss, and hold repair uses the kit's
-hold buffers. Its detailed route runs uncapped. The final stage now times
+hold buffers. Its detailed route ran uncapped and had 3,495 violations
+after its third iteration when the session that ran it stopped, so it has no
+routed database yet. The placer's target density is now 0.45, which gave
+4 congested edges instead of 15 at global route. The final stage now times
 the routed database on both corners from its extracted parasitics, which
 match the sign-off run's figures, and repairs it by an ECO script before
 fill. `make handoff` writes the hand-off views.
