@@ -19,7 +19,7 @@ repair_timing -setup -repair_tns 100
 unset_dont_use $cts(hold_buffers)
 repair_timing -hold -hold_margin $cts(hold_margin)
 source $::env(FLOW_DIR)/lib/hold_fix.tcl
-fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_step) $cts(hold_fix_ratio) $cts(hold_margin) 4
+fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $cts(hold_margin) 4
 set_dont_use $cts(hold_buffers)
 detailed_placement
 estimate_parasitics -placement

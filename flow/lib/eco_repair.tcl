@@ -60,41 +60,6 @@ proc swap_setup_paths {rounds slvt_max} {
   puts [format "eco: %d threshold-voltage swaps, SLVT %.1f%% of %d cells" $swapped [expr {100.0 * $slvt / $total}] $total]
 }
 
-# Hold repair on a routed database, one delay cell per short path and round, since the cell's delay depends
-# on the pin that it drives. setup_cost is the most that one cell adds at the slow corner, with a weak input
-# slew and a macro pin as its load.
-proc fix_hold_routed {buffer setup_cost margin rounds} {
-  set inserted 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-      set end [get_property $path endpoint]
-      if {[hold_fix_endpoint $end]} {
-        lappend ends $end
-      }
-    }
-    if {![llength $ends]} break
-    set left 0
-    foreach end $ends {
-      set path [lindex [find_timing_paths -path_delay min -to $end -endpoint_path_count 1] 0]
-      if {[get_property $path slack] >= $margin} continue
-      set pin [hold_fix_pin $path 1 $setup_cost $margin]
-      if {$pin eq ""} {
-        incr left
-        continue
-      }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set name hold_fix_[incr ::hold_fix_buffers]
-      insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $name -net_name $name
-      incr inserted
-    }
-    puts "eco: hold round $round, [llength $ends] endpoints under [format %.1f $margin] ps, $left with no pin to spare"
-  }
-  puts "eco: $inserted delay cells"
-  return $inserted
-}
-
 # drivers of nets over the slew limit at the slow corner, one flavour faster
 proc swap_slew_drivers {slvt_max} {
   lassign [flavour_counts] total slvt

@@ -2,13 +2,13 @@
 # little setup slack, such as a macro write-data pin behind its merge multiplexer. repair_timing buffers only
 # the endpoint's net, which setup forbids. Here delay buffers go further back on the short path, at the last
 # pin whose setup slack covers them.
-proc hold_fix_pin {path added setup_per_hold margin} {
+proc hold_fix_pin {path setup_cost margin} {
   set points [lreverse [get_property $path points]]
   foreach point [lrange $points 0 end-1] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "input"} continue
     set setup [get_property $pin slack_max]
-    if {$setup ne "" && $setup > $added * $setup_per_hold + $margin} {
+    if {$setup ne "" && $setup > $setup_cost + $margin} {
       return $pin
     }
   }
@@ -24,8 +24,10 @@ proc hold_fix_endpoint {end} {
   return [expr {![regexp {/(SETN|RESETN|SN|RN|CLK)$} $name]}]
 }
 
-# step: the buffer's delay at the fast corner in ps; setup_per_hold: its delay at the slow corner over that
-proc fix_hold_paths {buffer step setup_per_hold margin rounds} {
+# One delay cell per short path and round, since the cell's delay depends on the pin that it drives.
+# setup_cost is the most that one cell adds at the slow corner, with a weak input slew and a macro pin
+# as its load.
+proc fix_hold_paths {buffer setup_cost margin rounds} {
   set inserted 0
   for {set round 0} {$round < $rounds} {incr round} {
     set ends {}
@@ -39,24 +41,21 @@ proc fix_hold_paths {buffer step setup_per_hold margin rounds} {
     set left 0
     foreach end $ends {
       set path [lindex [find_timing_paths -path_delay min -to $end -endpoint_path_count 1] 0]
-      set needed [expr {$margin - [get_property $path slack]}]
-      if {$needed <= 0} continue
-      set count [expr {int(ceil($needed / double($step)))}]
-      set pin [hold_fix_pin $path [expr {$count * $step}] $setup_per_hold $margin]
+      if {[get_property $path slack] >= $margin} continue
+      set pin [hold_fix_pin $path $setup_cost $margin]
       if {$pin eq ""} {
         incr left
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      for {} {$count > 0} {incr count -1} {
-        set name hold_fix_[incr ::hold_fix_buffers]
-        insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location $location -buffer_name $name -net_name $name
-        incr inserted
-      }
+      set name hold_fix_[incr ::hold_fix_buffers]
+      insert_buffer -buffer_cell $buffer -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name $name
+      incr inserted
     }
     puts "hold_fix: round $round, [llength $ends] endpoints under [format %.1f $margin] ps, $left with no pin to spare"
   }
   puts "hold_fix: $inserted delay buffers"
+  return $inserted
 }
 set ::hold_fix_buffers 0

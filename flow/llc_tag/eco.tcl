@@ -19,7 +19,7 @@ swap_slew_drivers $eco(slvt_max)
 set_dont_use $place(dont_use)
 unset_dont_use $cts(hold_buffers)
 source $::env(FLOW_DIR)/lib/hold_fix.tcl
-set added [fix_hold_routed $cts(hold_fix_buffer) $eco(hold_setup_cost) $eco(hold_margin) $eco(hold_rounds)]
+set added [fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $eco(hold_margin) $eco(hold_rounds)]
 
 # only the new cells and their nets are placed and routed
 if {$added} {

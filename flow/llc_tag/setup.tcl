@@ -80,8 +80,7 @@ set cts(wire_layer) M5
 set cts(hold_margin) 10
 set cts(hold_buffers) {HB*xp67_ASAP7_75t_*}
 set cts(hold_fix_buffer) HB4xp67_ASAP7_75t_R
-set cts(hold_fix_step) 30.0
-set cts(hold_fix_ratio) 2.5
+set cts(hold_fix_setup_cost) 180
 set cts(macro_clock_pin) clk
 set cts(macro_leaf_reach) 30.0
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
@@ -103,7 +102,6 @@ set detail(end_iteration) 63
 set eco(swap_rounds) 6
 set eco(slvt_max) 0.30
 set eco(hold_margin) 5
-set eco(hold_setup_cost) 180
 set eco(hold_rounds) 6
 
 # path report, by instance path
