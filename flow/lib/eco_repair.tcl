@@ -33,8 +33,9 @@ proc swap_setup_paths {rounds slvt_max} {
     foreach path $paths {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend names [get_full_name [get_cells -of_objects $pin]]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[get_property $pin direction] eq "output" && [llength $cell]} {
+          lappend names [get_full_name $cell]
         }
       }
     }
