@@ -135,6 +135,25 @@ gated ``r_clk`` subtrees of banks 0 and 2 (up to 102.0 ps on
 next buffers, and four are counter clock gates on ``clknet_leaf_7_clk_core``
 (up to 90.0 ps). Neither is repaired yet.
 
+Broken chain inputs
+-------------------
+
+The scan shift simulation on a netlist written from r09's clock-stage
+database failed every chain::
+
+  scan_shift: FAIL chain 13 length 778 first mismatch at cycle 778, flop 1 of the chain file wrong from cycle 779
+  scan_shift: FAIL, 16 of 16 chains
+
+The restitching script removed the buffers left without loads before it
+connected the new chains, and the scan input buffers were among them, since
+every shift input was disconnected at that moment. The first flop of each
+chain was then connected to the destroyed net, whose place another net had
+taken (``gen_bank[0].u_bank.u_entries_q[269]`` took its shift input from a
+victim-queue data net). The removal now comes after the new chains are
+connected. On the r08 tree restitched by the mended script, the simulation
+passes all 16 chains over 843 cycles. The r09 layout keeps the fault, so it
+cannot pass the scan shift check.
+
 Detailed route
 --------------
 

@@ -161,30 +161,6 @@ foreach inst [$block_db getInsts] {
   }
 }
 
-# buffers that only fed a shift path are left without loads
-set removed 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst [$block_db getInsts] {
-    if {![is_buffer $inst] || [string match clk* [$inst getName]]} continue
-    set net [output_net $inst]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set again 1
-    }
-  }
-}
-
 # walk each clock's tree from its port and cut the walk into chains of equal length
 set chain 0
 set chain_file [open $::reports/scan_chains.txt w]
@@ -218,6 +194,31 @@ dict for {clock count} $scan(chains) {
   }
 }
 close $chain_file
+
+# Buffers that only fed a shift path of the placement chains are left without loads. They are removed
+# once the new chains hold their port buffers' nets again.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block_db getInsts] {
+    if {![is_buffer $inst] || [string match clk* [$inst getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+}
 if {$stitched != $scan_flops} {
   error "scan: [expr {$scan_flops - $stitched}] of $scan_flops scan flops are not below a clock port's tree"
 }
