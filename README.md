@@ -32,7 +32,10 @@ Run r09 (`runs/r09_hold_cells.rst`) cut the cells after the clock stage from
 which removed almost every shift hold miss, and hold repair uses the kit's
 hold buffers. Its detailed route ran uncapped and had 3,495 violations
 after its third iteration when the session that ran it stopped, so it has no
-routed database yet. The placer's target density is now 0.45, which gave
+routed database yet. Its restitched chains took their first shift input
+from a wrong net, which the scan shift simulation found and commit d9dcaaa
+mends, so the r09 layout cannot be signed off and serves only as a measure
+of the router. The placer's target density is now 0.45, which gave
 4 congested edges instead of 15 at global route. The final stage now times
 the routed database on both corners from its extracted parasitics, which
 match the sign-off run's figures, and repairs it by an ECO script before
