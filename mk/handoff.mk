@@ -13,10 +13,10 @@ $(eval $(call stamp,handoff,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds fl
 	$(OPENROAD_LIB),block,$(OPENROAD_VERSION)))
 $(HANDOFF_DIR)/views.done: $(STAMPS)/handoff.sha | $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run_stage,handoff,$(call handoff_view,lef,$(BLOCK).lef) && \
+	$(call run_stage,handoff,{ $(call handoff_view,lef,$(BLOCK).lef) && \
 		$(call handoff_view,slow,$(BLOCK)_SS.lib) && \
 		$(call handoff_view,typical,$(BLOCK)_TT.lib) && \
-		$(call handoff_view,fast,$(BLOCK)_FF.lib))
+		$(call handoff_view,fast,$(BLOCK)_FF.lib); })
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(BLOCK).gds
 	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/$(BLOCK).v
 	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/$(BLOCK).spef
