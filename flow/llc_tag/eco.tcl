@@ -21,7 +21,8 @@ unset_dont_use $cts(hold_buffers)
 source $::env(FLOW_DIR)/lib/hold_fix.tcl
 set added [fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $eco(hold_margin) $eco(hold_rounds)]
 
-# only the new cells and their nets are placed and routed
+# New cells are legalized and the design routed again. Whether the router keeps the untouched wires has
+# not been seen yet.
 if {$added} {
   detailed_placement
   global_route -end_incremental -allow_congestion
