@@ -488,20 +488,62 @@ the reset then clears, so it is dropped with it.
 Pin order
 ---------
 
-Pins are placed in bit order along each edge as listed, with the control
-pins of each port first. The south and north pins are on M5 and M7, the east
-and west pins on M4 and M6.
+Every signal pin is placed on the edge and in the order of the table below.
+The pins of the south and north edges run from west to east, those of the
+west and east edges from south to north. A bus has one pin per bit, in the bit
+order given, so ``req_data[0]`` is the westmost ``req_data`` pin and
+``vic_data[0]`` the southernmost ``vic_data`` pin.
 
-* South, from west to east: ``req_valid``, ``req_ready``, ``req_data[0]`` to
-  ``req_data[95]``, ``clk_core`` and ``rst_core_n`` at the middle of the
-  edge, then ``rsp_valid``, ``rsp_ready``, ``rsp_data[0]`` to
-  ``rsp_data[63]``.
-* North, from west to east: ``dac_valid``, ``dac_ready``, ``dac_data[0]`` to
-  ``dac_data[23]``, centred where banks 2 and 3 meet, at the middle of the
-  edge.
-* West, from south to north: ``vic_valid``, ``vic_ready``, ``vic_data[0]`` to
-  ``vic_data[63]``.
-* East, from south to north: ``clk_cfg``, ``rst_cfg_n``, the AXI4-Lite
-  channels (write address, write data, write response, read address, read
-  data), then ``scan_en``, ``scan_in`` and ``scan_out``, all below the corner
-  keep-out.
+=====  ================  =========
+edge   port              bits
+=====  ================  =========
+south  ``clk_core``
+south  ``rst_core_n``
+south  ``req_valid``
+south  ``req_ready``
+south  ``req_data``      0 to 95
+south  ``rsp_valid``
+south  ``rsp_ready``
+south  ``rsp_data``      0 to 63
+north  ``dac_valid``
+north  ``dac_ready``
+north  ``dac_data``      0 to 23
+west   ``vic_valid``
+west   ``vic_ready``
+west   ``vic_data``      0 to 63
+east   ``clk_cfg``
+east   ``rst_cfg_n``
+east   ``cfg_awvalid``
+east   ``cfg_awready``
+east   ``cfg_awaddr``    0 to 11
+east   ``cfg_wvalid``
+east   ``cfg_wready``
+east   ``cfg_wdata``     0 to 31
+east   ``cfg_wstrb``     0 to 3
+east   ``cfg_bvalid``
+east   ``cfg_bready``
+east   ``cfg_bresp``     0 to 1
+east   ``cfg_arvalid``
+east   ``cfg_arready``
+east   ``cfg_araddr``    0 to 11
+east   ``cfg_rvalid``
+east   ``cfg_rready``
+east   ``cfg_rdata``     0 to 31
+east   ``cfg_rresp``     0 to 1
+east   ``scan_en``
+east   ``scan_in``       0 to 15
+east   ``scan_out``      0 to 15
+=====  ================  =========
+
+The pins of an edge form one row at a nominal pitch of 0.384 um. The south
+row and the north row are centred on the middle of their edge, which is the
+gap between banks 0 and 1 and between banks 2 and 3. The west row is centred
+on the band between the macro rows, and the east row lies below the corner
+keep-out. Along each row the pins alternate between two layers, starting
+with the lower: M5 and M7 on the south and north edges, M4 and M6 on the west
+and east edges.
+
+The pin check in CI reads this table from this section and fails when a
+placed pin is on another edge or out of this order. A change to the table
+must therefore come with the same change to the floorplan settings, and the
+reverse.

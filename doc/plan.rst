@@ -469,9 +469,10 @@ Pins
 Pin order is given in Interface of llc_tag, section Pin order. The mesh-stop
 ports and ``clk_core`` are on the south edge, the data-array ports on the
 north, the victim ports on the west, and ``clk_cfg``, ``rst_cfg_n``,
-AXI4-Lite and scan on the east. The ``clk_core`` pin stands at the middle of
-the south edge, where its tree starts, and the data-array pins are centred on
-the gap between banks 2 and 3.
+AXI4-Lite and scan on the east. ``clk_core`` and ``rst_core_n`` are the
+westmost pins of the south edge, ahead of the request ports, and the
+data-array pins are centred on the gap between banks 2 and 3. The order of
+every pin is tabled in the interface specification (section Pin order).
 
 ======  ====  ================  ================================================
 edge    pins  layers            note
@@ -499,9 +500,9 @@ not along every strap.
 Clock trees
 ~~~~~~~~~~~
 
-The ``clk_core`` tree starts at the middle of the south edge and runs a trunk
-north over the gap between banks 0 and 1 to the centre of the band. From there
-it fans out to leaf clusters. Each clock gate's output gets a subtree of its
+The ``clk_core`` tree starts at its pin in the west half of the south edge
+(x = 80.8 um) and runs a trunk north to the root buffer at the centre of the
+band. From there it fans out to leaf clusters. Each clock gate's output gets a subtree of its
 own. Clock nets are routed on M4 to M7 at minimum width. Trunk and branch
 nets keep one free track on each side on M5 and M6 (72 nm and 96 nm
 spacing). Leaf nets, which reach registers and macros, take the default

@@ -131,7 +131,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
 ci-place: $(PLACED_ODB)
 	@cat $(REPORTS)/runtime.txt
 
-ci-layout: test-early check-floorplan check-floorplan-fails
+ci-layout: test-early check-floorplan check-floorplan-fails check-pins check-pins-fails
 
 check-floorplan: $(PLACED_ODB)
 	CHECK_DB=$(abspath $(PLACED_ODB)) openroad -no_init -exit scripts/check_floorplan.tcl

@@ -88,3 +88,9 @@ min = 0.85
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: a die of 224.910 x 280.530 um
+[[goal]]
+figure = "die_area_um2"
+min = 63090
+max = 63100
