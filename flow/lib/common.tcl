@@ -63,6 +63,20 @@ proc load_stage {corners {clock_tree_built 0}} {
   read_kit_libs $corners
   set_kit_rc
   read_sdc_strict $::env(FLOW_SDC)
+  set_cell_padding
+}
+
+# Padding is not kept in the database, so every stage that legalizes sets it again.
+proc set_cell_padding {} {
+  global place
+  set_placement_padding -global -left $place(padding) -right $place(padding)
+  set masters {}
+  foreach pattern $place(pin_access_masters) {
+    foreach cell [get_lib_cells */${pattern}_ASAP7_75t_*] {
+      lappend masters [get_name $cell]
+    }
+  }
+  set_placement_padding -masters [lsort -unique $masters] -left $place(pin_access_padding) -right $place(pin_access_padding)
 }
 
 # a database that fails its checks is kept beside the stage, for a look

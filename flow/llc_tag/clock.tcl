@@ -130,6 +130,59 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::delay_buffers 0
 
+# The builder drives the sinks of a small gated net straight from its branch buffers, up to tens of um
+# apart, and some leaves reach their sinks over a long wire, so their clock edge is slow. The sinks of
+# such a net are split into groups of nearby sinks, each driven by a buffer of its own.
+proc sink_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [sink_groups [lrange $sorted $half end] $span]]
+}
+
+set slow_nets {}
+foreach net [$block_db getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $pin $x $y $iterm]
+  }
+  if {$worst > $cts(leaf_slew)} {
+    lappend slow_nets [list $net $sinks $worst]
+  }
+}
+set split_buffers 0
+foreach entry $slow_nets {
+  lassign $entry net sinks worst
+  set groups [sink_groups $sinks [expr {round($cts(leaf_span) * 1000)}]]
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2000.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2000.0}]
+    set name clksplit_[incr split_buffers]
+    insert_buffer -buffer_cell $cts(leaf_split_buffer) -load_pins [lmap sink $group {lindex $sink 0}] \
+      -location [list $x $y] -buffer_name $name -net_name $name
+    [[lindex $group 0 3] getNet] setSigType CLOCK
+  }
+  puts [format "clock: %s at %.1f ps split into %d groups" [$net getName] $worst [llength $groups]]
+}
+puts "clock: $split_buffers buffers on [llength $slow_nets] slow leaf nets"
+estimate_parasitics -placement
+
 # The builder leaves its leaves, gated and ungated, hundreds of ps apart. Every leaf net that arrives early
 # is delayed at its driver's clock input to a common target, so that the leaves meet within about one buffer
 # delay, and so is every macro's clock pin. Leaves later than the target stay as they are.
@@ -191,22 +244,19 @@ foreach branch $branches {
   }
 }
 
-# Trunk and branch nets keep the minimum width and leave one free track on each side on M5 and M6. The
-# width tables of both layers allow no width between the minimum and five tracks. Leaf nets, which reach
-# registers and macros, keep the default rule, since spaced leaves of the request queue's 32 gated subtrees
-# crowded the centre of the band.
+# The trunk keeps the minimum width and leaves one free track on each side on M5 and M6. The width tables of
+# both layers allow no width between the minimum and five tracks. Branch and leaf nets take the default rule,
+# since the spaced rule drew two thirds of the router's M5 violations in run r08 on 9% of the M5 wire.
 create_ndr -name clock_spaced -spacing {M5 0.072 M6 0.096}
 foreach net [$block_db getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
+  set trunk [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isBlock] || ([$master isSequential] && ![regexp {^ICG} [$master getName]]))} {
-      set leaf 1
-      break
+    if {[$iterm isOutputSignal] && [regexp $cts(trunk_buffers) [[$iterm getInst] getName]]} {
+      set trunk 1
     }
   }
-  if {!$leaf} {
+  if {$trunk} {
     assign_ndr -ndr clock_spaced -net [$net getName]
   }
 }

@@ -62,7 +62,9 @@ set pdn(straps) {
   M9 {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
 }
 set pdn(connects) {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
-set pdn(cut_pitch) {M6 0.078 M8 0.114}
+# The M1 and M2 rails lie on top of each other, and a cut at every legal step along them put 3.45 million
+# V1 cuts into run r08, most of the router's region queries. One cut every ten sites is plenty for a rail.
+set pdn(cut_pitch) {M1 0.54 M6 0.078 M8 0.114}
 set pdn(macro_halo) 1.0
 
 # placement
@@ -70,6 +72,10 @@ set pdn(macro_halo) 1.0
 # band's centre and bank 0's second channel to 71%, where the router's violations gathered.
 set place(density) 0.45
 set place(padding) 1
+# Multi-input AND-OR and OR-AND cells drew two to five times their share of the router's M1 and M2
+# violations in run r08, for their location and width, so they keep two free sites on each side.
+set place(pin_access_masters) {AO221x1 AO33x2 AO32x1 OA33x2 OA222x2 OA211x2 OA22x2 AND3x1}
+set place(pin_access_padding) 2
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
 set place(setup_margin) 0
 
@@ -86,6 +92,10 @@ set cts(macro_leaf_reach) 30.0
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(delay_step) 20.0
 set cts(balance_quantile) 0.5
+set cts(leaf_slew) 60.0
+set cts(leaf_span) 30.0
+set cts(leaf_split_buffer) BUFx8_ASAP7_75t_L
+set cts(trunk_buffers) {^clkbuf_[01]_}
 
 # routing
 set route(min_layer) M2
@@ -93,6 +103,9 @@ set route(max_layer) M7
 set route(min_clock_layer) M4
 set route(max_clock_layer) M7
 set route(adjustment) 0.25
+# Detailed routing lengthened the global route's wires enough to put 50 pins over the slew limit in run r08.
+set route(slew_margin) 20
+set route(cap_margin) 10
 
 # detailed routing
 # The router counts its iterations from 0 and stops after the one numbered here, or earlier once clean.
