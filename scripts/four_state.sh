@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: four_state.sh WORK_DIR FILE...
+# usage: four_state.sh WORK_DIR [-Pfour_state_tb.NAME=VALUE...] FILE...
 set -u
 
 work=$1

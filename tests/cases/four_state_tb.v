@@ -2,6 +2,10 @@
 
 module four_state_tb;
 
+  // A stitched netlist drives scan_out from the last flop of each chain, which may hold payload, so a netlist
+  // run counts its unknown samples without failing on them.
+  parameter SCAN_OUT_KNOWN = 1;
+
   localparam RESET_CFG_CYCLES = 6;
   localparam CHECK_CYCLES = 600;
 
@@ -32,6 +36,7 @@ module four_state_tb;
 
   integer cycle = 0;
   integer failures = 0;
+  integer scan_out_unknown = 0;
 
   // clk_cfg rises with every other clk_core rising edge
   always #0.625 clk_core = ~clk_core;
@@ -105,9 +110,12 @@ module four_state_tb;
                    cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid);
       end
       if (^scan_out === 1'bx) begin
-        failures = failures + 1;
-        if (failures <= 10)
-          $display("four_state: cycle %0d: unknown scan_out %b", cycle, scan_out);
+        scan_out_unknown = scan_out_unknown + 1;
+        if (SCAN_OUT_KNOWN) begin
+          failures = failures + 1;
+          if (failures <= 10)
+            $display("four_state: cycle %0d: unknown scan_out %b", cycle, scan_out);
+        end
       end
       cycle = cycle + 1;
     end
@@ -117,8 +125,14 @@ module four_state_tb;
     wait (rst_core_n);
     repeat (CHECK_CYCLES) @(posedge clk_core);
     @(negedge clk_core);
+    if (!SCAN_OUT_KNOWN)
+      $display("four_state: note, scan_out unknown in %0d of %0d samples (last value %b), not judged",
+               scan_out_unknown, cycle, scan_out);
     if (failures == 0) begin
-      $display("four_state: PASS, control outputs and scan_out known over %0d clk_core cycles", cycle);
+      if (SCAN_OUT_KNOWN)
+        $display("four_state: PASS, control outputs and scan_out known over %0d clk_core cycles", cycle);
+      else
+        $display("four_state: PASS, control outputs known over %0d clk_core cycles", cycle);
       $finish;
     end
     $display("four_state: FAIL, %0d unknown samples over %0d clk_core cycles", failures, cycle);
