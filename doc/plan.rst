@@ -488,14 +488,49 @@ The macros block M1 to M4 only, so port wires cross the macro rows on M5 to M7.
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. The power grid shares M1, M2, M5 and M6 with them
-and has M8 and M9 to itself. It has rails on M1 and M2 along the standard cell rows, straps on M5 and M6, and a
-mesh on M8 and M9 with the block's supply pins on M9. M5 straps also run over
-every macro to reach its M4 supply pins. Via stacks join M6 to M8. The M8 and
-M9 straps over the macro rows are sized for the highest current density (see
-Sizes and margins). The static drop is judged at the workload's power with
-the mesh fed at points on M9 that stand for the chip's bumps over the block,
-not along every strap.
+Signals route on M1 to M7. The power grid shares M1, M2, M5, M6 and M7 with
+them and has M8 and M9 to itself. M1 and M5 run north to south on odd layers
+and M2, M6 and M8 east to west, so each strap layer meets the next one up at
+right angles, and the stack is joined where they cross.
+
+=====  ================  =========  =========  ==================================
+layer  shape             width      pitch      joined to
+=====  ================  =========  =========  ==================================
+M1     rail on each row  18 nm      0.27 um    M2, one cut every 0.54 um
+M2     rail on each row  18 nm      0.27 um    M5, a via stack at each crossing
+M5     strap pair        120 nm     5.4 um     M6; M4 supply pins of the macros
+M6     strap pair        288 nm     5.4 um     M7
+M7     strap pair        544 nm     21.6 um    M8
+M8     strap pair        1.6 um     10.8 um    M9
+M9     strap pair        1.6 um     10.8 um    supply pins, the whole height
+=====  ================  =========  =========  ==================================
+
+M6 and M8 both run east to west, so the M7 straps are what joins them. The
+block is fed over its M9 supply pins, which run the whole height of each M9
+strap. The pitches follow from the drop budget and from what the signals
+use. Run r08 dropped 0.94% on VDD and 0.92% on VSS against 3% (see Sizes and
+margins), which looks like room to thin the grid, but the drop grows fast as
+the lower straps thin out. A trial on the placement at target density 0.45,
+with OpenROAD's drop analysis and each grid compared with the tabled one at
+the same cell activity, gave these worst drops relative to the grid above:
+
+=====================================  ==========  =============================
+grid                                   worst drop  scaled to run r08's 0.94%
+=====================================  ==========  =============================
+as above                               1.0         0.94%
+M5 and M6 every 10.8 um                3.8         3.5%, over the budget
+M6 every 10.8 um, M7 every 43.2 um     2.2         2.1%
+M1 joined to M2 every 0.54 um          1.02        1.0%
+=====================================  ==========  =============================
+
+With M5 every 10.8 um, a pin channel between two tag macros, about 19 um
+wide, holds only one strap of each supply, and the rails in it are fed from
+one side. Thinning M6 and M7 would halve the margin to gain tracks that the
+signals hardly use (the first detailed routing pass of run r09 put 14% of its
+wire on M6 and 2% on M7). So the strap pitches stay as tabled. Only the
+M1-to-M2 cuts were thinned, from one at every legal step to one every 0.54
+um, since the 3.45 million V1 cuts of run r08 filled most of the router's
+shape queries and carry almost no current.
 
 Clock trees
 ~~~~~~~~~~~
