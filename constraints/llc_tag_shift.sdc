@@ -23,9 +23,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
-# Shift mode holds scan on.
-set_case_analysis 1 [get_ports scan_en]
-
 # interfaces
 set mesh_inputs [get_ports {req_valid req_data[*] rsp_ready}]
 set mesh_outputs [get_ports {req_ready rsp_valid rsp_data[*]}]
@@ -46,6 +43,8 @@ set_load 3 [all_outputs]
 
 # scan
 # Chains 0 to 14 shift on clk_core and chain 15 on clk_cfg.
+# scan_en has no case analysis here, so that its edges reach every scan enable and clock gate test enable
+# at the shift clock. The functional paths through the scan muxes are then timed at 100 MHz as well.
 set core [at_mean_arrival clk_core]
 set cfg [at_mean_arrival clk_cfg]
 set_input_delay {*}$core -max 3000 $core_scan_inputs

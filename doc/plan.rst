@@ -344,12 +344,16 @@ interface.
 mode     ``scan_en``  ``clk_core``  ``clk_cfg``  port budgets
 =======  ===========  ============  ===========  ==========================================
 func     0            1.25 ns       2.5 ns       per edge, as in the interface specification
-shift    1            10 ns         10 ns        3.0 ns on the scan ports
+shift    free         10 ns         10 ns        3.0 ns on the scan ports
 =======  ===========  ============  ===========  ==========================================
 
-The sign-off constraints hold ``scan_en`` by case analysis in each mode. The
-flow's own constraints leave it free, so that shift paths get hold repair
-during implementation.
+The functional constraints hold ``scan_en`` at 0 by case analysis. In shift
+mode it is left free at the scan ports' 3.0 ns budget, so that its fan-out to
+the 11,820 scan flop enables, the 92 clock gate test enables and the macro
+chip enables is timed at the shift clock, and the functional paths through
+the scan multiplexers are timed at 100 MHz as well. The flow's own
+constraints leave it free too, so that shift paths get hold repair during
+implementation.
 
 Scan
 ----
