@@ -194,3 +194,40 @@ not been run on a routed layout yet.
        within 20 ps (Integration notes, section Clocks).
      - sign-off timing of both modes
      - open
+   * - R19
+     - The sign-off constraints held ``scan_en`` by case analysis in both
+       modes, at 0 in functional operation and at 1 in shift. Its fan-out to
+       11,820 scan flop enables, 92 clock gate test enables and 20 macro chip
+       enables was then timed in no mode, so a late ``scan_en`` edge at the
+       start or end of shift would go unseen.
+     - medium
+     - The shift constraints leave ``scan_en`` free at the scan ports' 3.0 ns
+       budget, so its edges, and the functional paths through the scan
+       multiplexers, are timed at 100 MHz.
+     - sign-off sdc, constrained and slack checks in shift mode. On run r08's
+       database, whose route was incomplete, the worst ``scan_en`` endpoint
+       had +4.24 ns setup at SS and +3.4 ps hold at FF
+     - open
+   * - R20
+     - The plan said that via stacks join M6 to M8, but M6 and M8 both run east
+       to west and never cross, and the flow draws M7 straps to join them. The
+       strap pitches were the kit's defaults, not derived.
+     - low
+     - The plan tables the grid by layer, with the M7 straps, and derives the
+       pitches from a drop trial: thinning M5 and M6 to 10.8 um would take
+       the drop over 3%, and thinning M6 and M7 would halve the margin for
+       tracks that signals hardly use.
+     - Plan of llc_tag, section Layers and power grid; sign-off ir and grid
+       checks
+     - open
+   * - R21
+     - The path of ``check_floorplan`` that finds a routed wire inside the
+       northeast keep-out had never been seen to fail, so a fault in it
+       would pass a layout with wires in the keep-out.
+     - medium
+     - A case adds a 10 um M5 wire to the routed net of ``dac_data[23]``
+       inside the keep-out. On run r08's routed database the check fails with
+       ``keepout: dac_data[23] wire on M5`` and passes on the database as
+       routed.
+     - ``make check-floorplan-routed-fails``, in ``make signoff``
+     - closed
