@@ -231,3 +231,21 @@ not been run on a routed layout yet.
        routed.
      - ``make check-floorplan-routed-fails``, in ``make signoff``
      - closed
+   * - R22
+     - Mutant draws other than the default left survivors that no bench run
+       saw (the draw of seed 2 caught 24 of 30, under the 85% bar): a victim
+       waiting on an unrelated request-queue entry, a victim's wait mask
+       ignoring the entry's valid bit, a request entry checking another
+       bank's slot, and the victim search of a forwarded replacement word.
+     - medium
+     - The order run loads every request entry and victim slot and checks
+       grant alternation, victim-first order at one edge, and issue one cycle
+       after acceptance beside a blocked bank. The replace run checks every
+       way at the largest values 1 to 3, read and forwarded. The survivors
+       left rewrite unchanged macro rows, set the value of an invalid way or
+       choose between duplicate tag matches that cannot occur, so no port
+       sees them. One moves the first ``arready`` after a reset one cycle
+       earlier, which the interface specification leaves free.
+     - sign-off mutants check at the default seed and seeds 2, 3 and 4:
+       29, 26, 30 and 29 of 30 caught, control 19, 19, 19 and 18 of 20
+     - closed

@@ -1696,23 +1696,25 @@ module llc_tag_tb;
       settle();
     end
 
-    // both queues loaded while nothing issues, then released: grants alternate
-    begin
+    // both queues loaded while nothing issues, then released: grants alternate, over every victim slot
+    for (int round = 0; round < 3; round++) begin
       int     requests [$];
       int     victims [$];
-      int     order [$];
       longint issue_edges [$];
       rsp_mode = 1;
       wait_cycles(2);
       for (int i = 0; i < 8; i++)
-        void'(offer_request(OP_LOOKUP, make_line(10'(4 * (130 + i)), 970), 0, 0));
+        void'(offer_request(OP_LOOKUP, make_line(10'(4 * (130 + i)), 970 + 3 * round), 0, 0));
       wait_cycles(30);
-      for (int i = 0; i < 20; i++)
-        requests.push_back(offer_request(OP_LOOKUP, make_line(10'(4 * (140 + i) + i % 2), 971), 0, 0));
-      for (int i = 0; i < 10; i++)
-        victims.push_back(offer_victim(make_line(10'(4 * (170 + i) + 2 + i % 2), 972), 1'b0, 1'b0, 0,
+      for (int i = 0; i < REQ_QUEUE_DEPTH; i++)
+        requests.push_back(offer_request(OP_LOOKUP, make_line(10'(4 * (140 + i) + i % 2), 971 + 3 * round), 0, 0));
+      wait_cycles(REQ_QUEUE_DEPTH + 8);
+      if (req_ready)
+        fail("request queue not full with the response FIFO held");
+      for (int i = 0; i < 12; i++)
+        victims.push_back(offer_victim(make_line(10'(4 * (180 + i) + 2 + i % 2), 972 + 3 * round), 1'b0, 1'b0, 0,
                                        OUTCOME_INSERTED));
-      wait_cycles(40);
+      wait_cycles(24);
       rsp_mode = 0;
       settle();
       foreach (requests[i])
@@ -1720,7 +1722,7 @@ module llc_tag_tb;
       foreach (victims[i])
         issue_edges.push_back(result_issue[victims[i]]);
       issue_edges.sort();
-      for (int k = 1; k < 20; k++) begin
+      for (int k = 1; k < 2 * victims.size(); k++) begin
         bit before_victim;
         bit this_victim;
         before_victim = 1'b0;
@@ -1735,6 +1737,89 @@ module llc_tag_tb;
           fail($sformatf("grants did not alternate: two %s in a row at edges %0d and %0d with both queues loaded",
                          this_victim ? "victims" : "requests", issue_edges[k - 1], issue_edges[k]));
       end
+    end
+
+    // victim and read of one line at one edge, in every request entry
+    for (int depth = 0; depth < REQ_QUEUE_DEPTH; depth++) begin
+      bit [9:0]  set;
+      bit [36:0] line;
+      longint    start;
+      set = 10'(4 * (200 + depth) + 1);
+      line = make_line(set, 4100 + depth);
+      for (int pass = 0; pass < 2; pass++) begin
+        rsp_mode = 1;
+        wait_cycles(2);
+        for (int i = 0; i < 8; i++)
+          void'(offer_request(OP_LOOKUP, make_line(10'(4 * (130 + i)), 4098), 0, 0));
+        wait_cycles(30);
+        for (int i = 0; i < depth; i++)
+          void'(offer_request(OP_LOOKUP, make_line(10'(4 * (100 + i) + 3), 4099), 0, 0));
+        start = edge_index + depth + 3;
+        if (pass == 0)
+          void'(offer_request(OP_LOOKUP, line, start, 0));
+        else begin
+          void'(offer_victim(line, 1'b1, 1'b0, start, OUTCOME_INSERTED));
+          void'(offer_request(OP_RD_SHARED, line, start, 1, -1, 3));
+        end
+        wait_cycles(depth + 12);
+        if (pass == 1 && (!result_accepted.exists(label_count - 1) || !result_accepted.exists(label_count - 2) ||
+                          result_accepted[label_count - 1] != result_accepted[label_count - 2]))
+          fail("bench: the victim and the read were not accepted at the same edge");
+        rsp_mode = 0;
+        settle();
+      end
+    end
+
+    // free bank beside a blocked one, from every request entry
+    begin
+      bit [9:0] held_set;
+      int       row;
+      held_set = 10'(4 * 60 + 1);
+      row = 0;
+      for (int depth = 0; depth < REQ_QUEUE_DEPTH - 1; depth++) begin
+        // older entries are held behind a RD_SHARED that waits for a command credit, so each pass starts one entry up
+        if (depth == 1) begin
+          dac_mode = 1;
+          wait_cycles(2);
+          for (int i = 0; i < 8; i++)
+            void'(offer_victim(make_line(10'(4 * (40 + i) + i % 4), 4200), 1'b0, 1'b0, 0, OUTCOME_INSERTED));
+          wait_cycles(40);
+          void'(offer_request(OP_RD_SHARED, make_line(held_set, 4201), 0, 0));
+          wait_cycles(4);
+        end else if (depth > 1) begin
+          void'(offer_request(OP_LOOKUP, make_line(held_set, 4201 + depth), 0, 0));
+          wait_cycles(4);
+        end
+        for (int by_victim = 0; by_victim < (depth == 0 ? 2 : 1); by_victim++)
+          for (int blocked = 0; blocked < 4; blocked++)
+            for (int bank = 0; bank < 4; bank++) begin
+              int       first;
+              int       second;
+              longint   begin_edge;
+              bit [9:0] first_set;
+              bit [9:0] second_set;
+              if (bank == blocked)
+                continue;
+              first_set = {8'(64 + row), 2'(blocked)};
+              second_set = {8'(65 + row), 2'(bank)};
+              row = (row + 2) % 190;
+              begin_edge = edge_index + 1;
+              if (by_victim)
+                first = offer_victim(make_line(first_set, 4301), 1'b0, 1'b0, begin_edge, OUTCOME_INSERTED);
+              else
+                first = offer_request(OP_LOOKUP, make_line(first_set, 4300), begin_edge, 0);
+              second = offer_request(OP_LOOKUP, make_line(second_set, 4300), begin_edge + 2, 0);
+              wait_label(second);
+              wait_cycles(2);
+              if (result_accepted[second] - result_accepted[first] != 2)
+                fail("bench: ops of a bank pair not accepted two cycles apart");
+              if (result_first[first] - result_accepted[first] != 6 || result_first[second] - result_accepted[second] != 6)
+                fail($sformatf("op to bank %0d answered %0d cycles after acceptance while bank %0d was blocked, expected 6",
+                               bank, result_first[second] - result_accepted[second], blocked));
+            end
+      end
+      dac_mode = 0;
+      settle();
     end
 
     // bank conflicts: every op to one bank
@@ -1901,7 +1986,7 @@ module llc_tag_tb;
         drain();
       end
 
-    // the victim is every way in turn, as the only way with the largest value, in every bank
+    // every way as the only largest value 1, 2 or 3, in every bank, read and forwarded
     begin
       bit [9:0] sets [4];
       write_register(ADDR_CONTROL, 32'h9);
@@ -1909,21 +1994,40 @@ module llc_tag_tb;
         sets[bank] = empty_follower(bank, 760);
         fill_set(sets[bank], 1300, 16, 0);
       end
-      for (int value = 2; value <= 3; value++) begin
+      for (int value = 1; value <= 3; value++) begin
         write_register(ADDR_CONTROL, value == 3 ? 32'hA : 32'h9);
-        write_register(ADDR_LFSR, 32'hF800_0001);
         for (int bank = 0; bank < 4; bank++)
-          for (int w = (value + bank) % 2; w < 16; w += 2) begin
-            set = sets[bank];
-            for (int k = 0; k < 16; k++)
-              void'(offer_request(OP_RD_SHARED, model.line_in_way(set, k), 0, 1, k));
-            void'(offer_request(OP_MAKE_INVALID, model.line_in_way(set, w), 0, 1, w));
-            drain();
-            void'(offer_victim(make_line(set, 1400 + 2 * w + 40 * value), 1'b0, 1'b0, 0, OUTCOME_INSERTED, w, 0));
-            drain();
-            probe_victim(make_line(set, 1401 + 2 * w + 40 * value), (w / 2 + bank) % 2 == 1, w, 0);
-            drain();
-          end
+          for (int w = 0; w < 16; w++)
+            for (int forward = 0; forward < 2; forward++) begin
+              int tag;
+              int other;
+              set = sets[bank];
+              tag = 1400 + 100 * value + 6 * w + 3 * forward;
+              other = w == 0 ? 1 : 0;
+              if (value == 3)
+                axi_write(ADDR_LFSR, 32'hF800_0001);
+              for (int k = 0; k < 16; k++)
+                void'(offer_request(OP_RD_SHARED, model.line_in_way(set, k), 0, 1, k));
+              if (value == 1) begin
+                // one way at 2, then replaced, so every other way ages to 1
+                void'(offer_request(OP_MAKE_INVALID, model.line_in_way(set, other), 0, 1, other));
+                drain();
+                void'(offer_victim(make_line(set, tag), 1'b0, 1'b0, 0, OUTCOME_INSERTED, other, 0));
+                drain();
+                void'(offer_victim(make_line(set, tag + 1), 1'b0, 1'b0, 0, OUTCOME_INSERTED, other, 0));
+                drain();
+                for (int k = 0; k < 16; k++)
+                  if (k != w)
+                    void'(offer_request(OP_RD_SHARED, model.line_in_way(set, k), 0, 1, k));
+              end else begin
+                void'(offer_request(OP_MAKE_INVALID, model.line_in_way(set, w), 0, 1, w));
+                drain();
+                void'(offer_victim(make_line(set, tag), 1'b0, 1'b0, 0, OUTCOME_INSERTED, w, 0));
+              end
+              drain();
+              probe_victim(make_line(set, tag + 2), forward == 1, w, 0);
+              drain();
+            end
       end
     end
 
@@ -2569,8 +2673,11 @@ module llc_tag_tb;
     traffic_victim_rate = 0;
     wait_cycles(8);
     abort_axi();
-    axi_ready_delay = 0;
     release_core_reset();
+
+    // bready and rready stay low past the reset, so that a late answer to a dropped access is seen
+    wait_cycles(16);
+    axi_ready_delay = 0;
     wait_initialization();
     settle();
     expect_register(ADDR_LFSR, LFSR_RESET, "LFSR after a reset that dropped a write to it");
@@ -2624,7 +2731,6 @@ module llc_tag_tb;
     taken = responses_taken;
     wait_cycles(6);
     abort_axi();
-    axi_ready_delay = 0;
     wait_cycles(2);
     launch_read(ADDR_CONTROL, 0);
     wait_cycles(4);
@@ -2635,6 +2741,10 @@ module llc_tag_tb;
     #(period_ns * 0.3);
     rst_cfg_n = 1'b1;
     cfg_rise = next_cfg_edge(edge_index);
+
+    // bready and rready stay low past the reset, so that a late answer to a dropped access is seen
+    wait_cycles(16);
+    axi_ready_delay = 0;
     wait_axi_read();
     $display("FIGURE cfg_reset_first_access_cycles %0d", rd_accept_edge - cfg_rise);
     if (rd_data != 32'hC)
