@@ -42,6 +42,25 @@ SPEF               parasitics extracted from the routed layout with the kit's
 SDC                one file for each mode, ``func`` and ``shift``
 =================  ==========================================================
 
+``make handoff-check`` checks the views that ``make handoff`` wrote, and
+shows each check failing once on an edited copy. The LEF abstract is read
+back on the kit's technology LEF, and its size, the edge and layer of every
+signal pin and the supply pins on M9 are compared with the floorplan, with no
+pin or obstruction in the northeast keep-out on M1 to M7. Each Liberty model
+is read by OpenSTA in a wrapper, and its setup, hold and clock-to-output
+figures at 22 ports on the four edges must agree within 5 ps with the same
+figures timed on the final database at that corner. The SDC of each mode is
+read by OpenSTA against the final netlist, and any warning fails. The final
+netlist is simulated by the gate-level bench of the sign-off run.
+
+The Liberty models are written without the 5% on-chip variation derates and
+the clock uncertainty of the block's constraints, so the chip must apply its
+own. Against the derated figures they are optimistic by up to 52 ps on setup,
+36 ps on hold and 55 ps on clock-to-output at SS (run r08's database). Each
+output has one clock-to-output arc, the late one, so hold at the block's
+outputs cannot be timed from the model. The netlist holds fillers, decaps and
+tap cells, which have no timing view and need empty modules in a timing run.
+
 The macros have only a typical timing view, which is used at every corner
 with a 10% derate. Timing through a macro in the Liberty model, and every
 power figure, rests on it and is an estimate.
@@ -139,9 +158,9 @@ these pins.
 
 The static IR drop inside the block is at most 3% of the supply on each rail
 at SS, 18.9 mV at 0.63 V, at the workload's power. The block takes the whole
-3% as the specification gives it. It is measured with the mesh fed at points
-on M9 that stand for the chip's bumps over the block. The chip's own drop,
-from the supply down to those points, adds to it and must be budgeted at the
+3% as the specification gives it. It is measured with the block fed over its
+M9 supply pins, which run the whole height of the block. The chip's own drop,
+from the supply down to those pins, adds to it and must be budgeted at the
 chip level.
 
 Scan

@@ -22,7 +22,8 @@ test: test-function ci-layout ci-vt four-state four-state-fails
 # command, then the project's own scripts on the routed design. Every step runs, and any failure fails.
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
 OWN_CHECKS := check-floorplan-routed check-floorplan-routed-fails vt-share-routed four-state four-state-netlist \
-	four-state-netlist-fails scan-shift farthest-bank farthest-bank-fails rate-depth16 rate-depth16-fails
+	four-state-netlist-fails scan-shift farthest-bank farthest-bank-fails rate-depth16 rate-depth16-fails handoff \
+	handoff-check
 
 .PHONY: signoff signoff-own check-floorplan-routed vt-share-routed farthest-bank farthest-bank-fails
 SIGNOFF_CORES ?= 14
