@@ -16,7 +16,7 @@ report_stage_timing global_route_unrepaired
 # The routed clock nets move the leaves by tens of picoseconds from the estimate after the tree, so setup
 # is repaired again here and the cells that moved are routed again. Hold stays with the clock stage, because
 # here every hold buffer costs an incremental route, and one such repair had not ended after an hour.
-repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+repair_design
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement

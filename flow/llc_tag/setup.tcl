@@ -103,9 +103,6 @@ set route(max_layer) M7
 set route(min_clock_layer) M4
 set route(max_clock_layer) M7
 set route(adjustment) 0.25
-# Detailed routing lengthened the global route's wires enough to put 50 pins over the slew limit in run r08.
-set route(slew_margin) 20
-set route(cap_margin) 10
 
 # detailed routing
 # The router counts its iterations from 0 and stops after the one numbered here, or earlier once clean.
