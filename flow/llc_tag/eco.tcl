@@ -47,9 +47,12 @@ if {$added} {
       incr changed
     }
   }
-  set report [open $reports/5_3_eco.drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
+  set violations 0
+  if {[file exists $reports/5_3_eco.drc.rpt]} {
+    set report [open $reports/5_3_eco.drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
   puts [format "eco: detailed route in %d s changed the wires of %d of %d routed nets, %d violations left" \
     [expr {[clock seconds] - $start}] $changed [dict size $after] $violations]
 }
