@@ -16,10 +16,13 @@ swap_setup_paths $eco(swap_rounds) $eco(slvt_max)
 swap_slew_drivers $eco(slvt_max)
 
 # hold by delay cells at the pins that can take them
-set_dont_use $place(dont_use)
-unset_dont_use $cts(hold_buffers)
-source $::env(FLOW_DIR)/lib/hold_fix.tcl
-set added [fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $eco(hold_margin) $eco(hold_rounds)]
+set added 0
+if {$eco(hold_rounds) > 0} {
+  set_dont_use $place(dont_use)
+  unset_dont_use $cts(hold_buffers)
+  source $::env(FLOW_DIR)/lib/hold_fix.tcl
+  set added [fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $eco(hold_margin) $eco(hold_rounds)]
+}
 
 # New cells are legalized and the design routed again. The size of each net's wire encoding is kept
 # before the route, so that the log counts the nets whose wires the router changed.

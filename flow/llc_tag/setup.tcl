@@ -112,7 +112,10 @@ set detail(end_iteration) 63
 set eco(swap_rounds) 6
 set eco(slvt_max) 0.30
 set eco(hold_margin) 5
-set eco(hold_rounds) 6
+# The router has no incremental mode: after 686 hold cells in run r10 it started its first iteration over
+# the whole die again (20% in 6 minutes). Hold cells wait until that cost fits the flow, so hold is left
+# to the clock stage's repair.
+set eco(hold_rounds) 0
 
 # path report, by instance path
 set report(issue) {^u_arbiter\.a_}
