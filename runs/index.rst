@@ -115,6 +115,17 @@ them.
      - 9,781 after global route
      - `r09_hold_cells`_
 
+   * - r10 router load
+     - 19617c4 to f813b53
+     - GDS; whole sign-off run from an empty build folder
+     - -4.3 (sign-off, extracted)
+     - -0.03 over 13 endpoints (sign-off)
+     - -37.4 at SS, -48.7 at FF (sign-off, extracted)
+     - 3 congested edges left
+     - 4 (router); no shorts in LVS; routing and DRC fail on dropped patches
+     - 9,765 final (35,046 with macros)
+     - `r10_router_load`_
+
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
@@ -124,3 +135,4 @@ them.
 .. _r07_routed: r07_routed.rst
 .. _r08_first_gds: r08_first_gds.rst
 .. _r09_hold_cells: r09_hold_cells.rst
+.. _r10_router_load: r10_router_load.rst

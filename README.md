@@ -10,67 +10,71 @@ most one data-array command. The specification is in `doc/`.
 
 ![routed layout](doc/images/llc_tag_routed.png)
 
-Routed layout of run r08, M4 to M7 only: tag macros in two rows at the south
+Routed layout of run r10, M4 to M7 only: tag macros in two rows at the south
 and north edges with their pin channels between pairs, replacement macros
-in the band between the rows, the keep-out at the northeast corner. The
-detailed route of this run stopped after its first iteration, so the wiring
-still has violations.
+in the band between the rows, the keep-out at the northeast corner.
 
-## Status
+## Targets
 
-Not signed off. The RTL is frozen. Run r08 is the first pass to reach GDS
-and the first whole sign-off run on a routed layout. Its detailed route was
-capped at the first iteration and left 25,596 violations, so it failed in
-routing, DRC and LVS, and it failed in slack (setup -63.8 ps at SS, hold
--33.0 ps at SS and -25.0 ps at FF), slew (50 pins at SS) and clock-pin slew
-at TT. Equivalence, the RTL match, the gate-level bench on the final
-netlist, placement, macros, grid, power, IR drop, parasitics and the
-constraint checks passed. Open items stand in `signoff/pending`.
-
-Run r09 (`runs/r09_hold_cells.rst`) cut the cells after the clock stage from
-68,634 to 56,687: the scan chains are stitched again in clock-tree order,
-which removed almost every shift hold miss, and hold repair uses the kit's
-hold buffers. Its detailed route ran uncapped and had 3,495 violations
-after its third iteration when the session that ran it stopped, so it has no
-routed database yet. Its restitched chains took their first shift input
-from a wrong net, which the scan shift simulation found and commit d9dcaaa
-mends, so the r09 layout cannot be signed off and serves only as a measure
-of the router. The placer's target density is now 0.45, which gave
-4 congested edges instead of 15 at global route. The final stage now times
-the routed database on both corners from its extracted parasitics, which
-match the sign-off run's figures, and repairs it by an ECO script before
-fill. `make handoff` writes the hand-off views.
-
-The figures below are from r08 unless a row names r09. Bench, coverage and
-mutant figures are from CI on the commit of this README. r08's layout
-figures come from the flow scripts of commit b3ff1d7, r09's from those of
-commit d2e1242.
+Figures from run r10 (`runs/r10_router_load.rst`): one `make signoff` from an
+empty build folder on a checkout of commit 19617c4, continued from global
+routing after commit 4f16117 and from the final stage after commit f813b53,
+with `signoff` 1.6d. Bench, coverage and mutant figures are from the same
+run. Rows that name another run say so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | bench `+test=workload` |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | bench `+test=latency` |
-| bench runs | all pass | 16 of 16 items | `signoff run --only bench` (CI) |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items | r08 sign-off run, gatesim |
-| final netlist equal to the synthesized one | proved | 6 of 6 items | r08 sign-off run, equiv |
-| coverage, lines and branches | at least 90% | 100%, 100% | `signoff run --only coverage` (CI) |
-| mutants caught, all and control | at least 85% and 70% | pass (default draw) | `signoff run --only mutants` (CI) |
-| no unknown control output after reset | none | none over 608 cycles (RTL) | `make four-state` (CI) |
-| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | `make scan-shift` on the r08 final netlist |
-| starting utilization | 53% | 53.01% (57.80% placed) | r08 `check_floorplan` on the routed database |
-| aspect (height over width) | 1.25 | 1.2497 | r08 |
-| SLVT share of cells | at most 35% | 11.8% of 68,704 cells | r08 `vt-share` on the routed database |
-| cells | about 48,000 | 49,319 synthesized; 68,704 with scan, tree and repair (r08); 56,687 after the clock stage (r09) | r03, r08 final, r09 |
-| setup at SS with OCV | met | -63.8 ps, 73 of 26,200 endpoints (TNS -1,198 ps) | r08 sign-off run, slack |
-| hold at SS, TT and FF | met | -33.0, -24.4 and -25.0 ps; 297 endpoints miss at FF (TNS -1,419 ps) | r08 sign-off run, slack |
-| slew | within Liberty and SDC limits | 50 pins over at SS, worst 387 ps against 320 ps | r08 sign-off run, electrical |
-| clock leaves at SS | balanced | 522 to 622 ps mean arrival per branch | r08 clock stage |
-| clock-pin slew at TT | at most 60 ps | up to 80.2 ps at 17 of 11,824 register clock pins | r08 sign-off run, clocks |
-| farthest-bank paths (T, O, U loop) | met | bank 2: T +579.3, O +469.2, U loop +322.9 ps at SS | r08 `farthest-bank` on the sign-off parasitics |
-| static IR drop per rail | at most 3% | 0.94% on VDD (5.9 mV), 0.92% on VSS (5.8 mV), at 117 mW | r08 sign-off run, ir |
-| signals M1 to M7, power M8 and M9 | held | held: signals up to M7, supply pins on M9 | r08 `check_floorplan` |
-| DRC, LVS | clean | DRC: 13 rule items fail in the 134 of 667 windows checked (M4 bends and spacing, V4 spacing); LVS: 1,629 shorts | r08 sign-off run |
-| routing rules | clean | 18,731 violations; 25,596 in the router after its first iteration | r08 sign-off run, routing |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r10 bench `+test=workload` |
+| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | `make rate-depth16` (`scripts/rate_depth.sh 16`), on commit de0df61's bench |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r10 bench `+test=latency` |
+| bench runs on the RTL | all pass | 16 of 16 items | r10 sign-off run, bench |
+| bench on the synthesized and final netlists | all pass | synthesized 48 of 48 runs; final netlist fails 44 of 48 | r10 sign-off run, gatesim (fails) |
+| final netlist equal to the synthesized one | proved | 4 of 6 items; 54 points in banks 2 and 3 differ | r10 sign-off run, equiv (fails) |
+| coverage, lines and branches | at least 90% | 100%, 100% | r10 sign-off run |
+| mutants caught, all and control | at least 85% and 70% | default draw 29 of 30, 19 of 20; seeds 2, 3, 4: 26, 30, 29 of 30 | `signoff run --only mutants [--seed N]` |
+| no unknown control output after reset | none | none over 608 cycles, RTL and r08's final netlist | `make four-state`, `make four-state-netlist` |
+| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r08 final netlist |
+| starting utilization | 53% | 53.01% | `check_floorplan` (CI) |
+| aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI) |
+| pin order and sides | as documented | 399 pins on their edges and in order | `make check-pins` (CI) |
+| SLVT share of cells | at most 35% | 15.5% of 56,216 cells | r10 ECO log |
+| cells | about 48,000 | 45,266 synthesized (size check); 56,216 after the ECO | r10 |
+| setup at SS with OCV | met | -4.3 ps, 13 of 26,200 endpoints | r10 sign-off run, slack |
+| hold at SS, TT and FF | met | -37.4, -43.9 and -48.7 ps; 214 endpoints miss at FF | r10 sign-off run, slack |
+| slew | within limits | 22 pins over at SS, worst 360 ps against 320 ps | r10 sign-off run, electrical |
+| clock-pin slew at TT | at most 60 ps | up to 111.6 ps at 11 of 11,824 pins | r10 sign-off run, clocks |
+| clock insertion at SS | `clk_cfg` at `clk_core`'s | `clk_core` 386 to 564 ps, `clk_cfg` 467 to 538 ps | r10 final database |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +579.3, O +469.2, U loop +322.9 ps at SS | r08 `farthest-bank` |
+| static IR drop per rail | at most 3% | 0.94% on VDD, 0.92% on VSS at 117 mW | r08 sign-off run (r10 could not run it) |
+| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r10 sign-off routing check |
+| detailed route | clean | 4 violations (M4, first read-data pin of four tag macros) | r10 router |
+| routing rules, DRC | clean | fail on the router's patches, which the ECO's extraction dropped | r10 sign-off run |
+| LVS | clean | no shorts or opens; 12 database wires missing from the GDS | r10 sign-off run |
+
+## Status
+
+Not signed off. Run r10 is the first pass whose detailed route converged:
+22,425 violations after the first iteration (34 minutes on 14 threads), 4
+after 64 iterations, in 2 h 26 min, with no shorts in LVS. The flow from an
+empty build folder to GDS took about 4 h 20 min, two stops included. Two
+faults keep the layout from sign-off:
+
+- The clock stage changes the logic: the final netlist differs from the
+  synthesized one at 54 points in banks 2 and 3, and the gate-level bench
+  fails on it. The placed database is equivalent, the clock stage's is not,
+  and the clock stage of run r09 also fails, so the cause lies in a step
+  that r08 did not have (scan chain restitching or hold repair with the
+  kit's hold buffers). Power and IR drop could not run on this netlist.
+- The ECO extracts parasitics before the database is written, which drops
+  the router's patches, so the routing and DRC checks fail on shapes that
+  the router had made good.
+
+Also open: hold at every corner (the ECO adds no hold cells, because the
+router has no incremental mode and would route the whole die again), 13
+setup endpoints, 22 slew pins, clock-pin slew on one leaf of bank 0, and
+the router's 4 violations at the tag macros' first read-data pin. Each
+stands in `signoff/pending` with its figure. The own checks of `make
+signoff` and the hand-off views have not run on r10.
 
 ## RTL freeze
 
@@ -88,15 +92,19 @@ It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,coverage,muta
 the flow through global placement with scan stitching and its own checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database,
-`scripts/check_floorplan.tcl`, `make vt-share` and `make four-state`, each own
-check also on a case that must fail. `.ci/run` installs what it needs and
-calls it. Open items stand in `signoff/pending`.
+`scripts/check_floorplan.tcl`, the pin order check against the interface
+specification, `make vt-share` and `make four-state`, each own check also on
+a case that must fail. `.ci/run` installs what it needs and calls it. Open
+items stand in `signoff/pending`.
 
 `make signoff` builds the flow to GDS from whatever `build/` lacks, runs
 `signoff run signoff/llc_tag.toml` whole, and then the own checks on the
-routed design: `check_floorplan`, the SLVT share, the four-state simulation,
-the scan shift simulation through all 16 chains, and the farthest-bank report
-with its case that must fail.
+routed design, each with its case that must fail where it has one:
+`check_floorplan` (with a signal wire put into the keep-out), the SLVT share,
+the four-state simulation on the RTL and on the final netlist (with a reset
+tied off), the scan shift simulation through all 16 chains, the farthest-bank
+report, the lookup rate at 16 entries, and the hand-off views with their
+checks (`make handoff handoff-check`).
 
 ## Tools
 
@@ -111,9 +119,10 @@ target). Build outputs go to `build/`.
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks |
 | `make test` | what CI runs |
 | `make model` | the Murphi models of the protocol and the set pipeline |
-| `make four-state`, `vt-share`, `scan-shift`, `check-floorplan` | own checks, each with a `-fails` target that must fail |
+| `make four-state`, `four-state-netlist`, `vt-share`, `scan-shift`, `check-floorplan`, `check-pins`, `rate-depth16`, `farthest-bank` | own checks, each with a `-fails` target that must fail |
 | `make picture` | a picture of the routed layout (M4 to M7), from the GDS |
 | `make handoff` | the hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the mode SDC |
+| `make handoff-check` | a check of each view that `make handoff` wrote, each with a case that must fail |
 
 ## Documents
 
