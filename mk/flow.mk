@@ -104,10 +104,13 @@ $(eval $(call stamp,route,$(BUILD_DIR)/5_1_groute.odb flow/lib/route.tcl $(OPENR
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/5_1_groute.odb
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(call openroad,5_1_groute.odb) flow/lib/route.tcl)
 
-$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl flow/lib/eco_repair.tcl flow/lib/hold_fix.tcl \
-	$(OPENROAD_LIB) $(SDC_FILES),block synth place cts route detail eco finish,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl flow/lib/eco_repair.tcl \
+	flow/lib/hold_fix.tcl $(OPENROAD_LIB) $(SDC_FILES),block synth place cts route detail eco finish,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_route.odb
-	$(call run_stage,final,THREADS=$(ROUTE_THREADS) $(call openroad,5_route.odb) flow/lib/finish.tcl)
+	$(call run_stage,extract,THREADS=$(ROUTE_THREADS) SPEF_OUT=$(abspath $(BUILD_DIR)/5_route.spef) \
+		$(call openroad,5_route.odb) flow/lib/extract.tcl)
+	$(call run_stage,final,THREADS=$(ROUTE_THREADS) ROUTED_SPEF=$(abspath $(BUILD_DIR)/5_route.spef) \
+		$(call openroad,5_route.odb) flow/lib/finish.tcl)
 
 # GDS from the final DEF and the kit's cell layouts; the macros have no layout and stay empty
 KIT_DIR = $(FLOW_HOME)/platforms/asap7

@@ -1,9 +1,6 @@
-# routed parasitics on both corners
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-write_spef [file rootname $stage_out]_routed.spef
+# routed parasitics on both corners, extracted in a session of their own
 foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $stage_out]_routed.spef
+  read_spef -corner $corner $::env(ROUTED_SPEF)
 }
 report_stage_timing eco_routed
 
