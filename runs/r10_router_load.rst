@@ -182,8 +182,14 @@ Sign-off run
 ``signoff run signoff/llc_tag.toml -j 14 --record`` on the r10 GDS (signoff
 1.6d). The checkout lay outside the project folder, so the lock check had no
 locked files to compare (N/A); run in the project folder,
-``signoff run --only lock`` passes 2 of 2. The run's own checks after it had
-not ended when these figures were taken.
+``signoff run --only lock`` passes 2 of 2. Its verdict line::
+
+  SIGNOFF FAIL llc_tag (not signed off): 16 passed; failed: gatesim, equiv, rtl, power, ir; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds the 31 figures that it recorded. The own checks
+that ``make signoff`` runs after it had not all ended when these figures
+were taken (``check_floorplan`` on the routed database and its keep-out
+wire case passed).
 
 ==================  ==========================  ==========================
 check               r08                         r10
@@ -211,9 +217,16 @@ fails on the clock stage's, with the same 54 points on global routing and
 detailed routing. The clock stage of the density 0.45 trial of r09's record,
 run before the leaf split existed, fails with the same 54 points, and r09's
 own clock stage (density 0.60) fails with 242. So the cause is a step of the
-clock stage that r08 did not have (the scan chain restitching or the hold
-repair with the kit's hold buffers), not the leaf split. It has not been
-found yet.
+clock stage that r08 did not have, not the leaf split. It is the scan chain
+restitching. To find where each chain ends, it walked back from the scan
+output port through buffers to the last flop, and moved the input of the
+buffer next to that flop to the new last flop. Repair had buffered the old
+last flop's output, so that buffer also drove the flop's functional loads
+(``wire1324``, a ``BUFx16f``, drove four loads behind ``scan_out[2]``), and
+they then took the new last flop's output. The chain end now moves at the
+input of the buffer that drives the port. From r10's placed database, the
+clock stage with the mended script passes ``signoff run --only equiv`` (6 of
+6) and the scan shift simulation (16 chains over 843 cycles).
 
 The ECO extracts parasitics before the final stage writes the database,
 which drops the router's patches::
@@ -222,8 +235,10 @@ which drops the router's patches::
 
 The routing check then finds the shapes that the patches made good (corner
 spacing, 4,743 on M3), and DRC finds them as V1 enclosure (18,628) and M2
-and M3 corner spacing. The extraction must run in a session of its own that
-only writes SPEF.
+and M3 corner spacing. The extraction now runs in a session of its own that
+only writes SPEF (commit 08743c2). On r10's routed database the mended final
+stage gives the same timing and keeps 10,674 patch rectangles in the first
+5,000 routed nets, against none before.
 
 Not run or not finished: the own checks after the sign-off run, the
 hand-off views of r10, and the ECO's hold cells with a route that keeps the

@@ -44,26 +44,15 @@ proc chain_input {bterm} {
   error "scan: no chain behind [$bterm getName]"
 }
 
+# The chain's end moves at the input of the buffer that drives the scan output port. A buffer further up
+# may also drive functional loads of the old last flop, which must keep their source.
 proc chain_output {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      return [[$iterm getInst] findITerm A]
     }
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
-    set input [[$driver getInst] findITerm A]
-    set source [$input getNet]
-    foreach iterm [$source getITerms] {
-      if {[$iterm isOutputSignal] && [is_scan_flop [$iterm getInst]]} {
-        return $input
-      }
-    }
-    set net $source
   }
-  error "scan: no chain ahead of [$bterm getName]"
+  error "scan: no buffer drives [$bterm getName]"
 }
 
 # Every tree node knows the scan flops below it and their centre, so that the walk can take the nearest

@@ -59,15 +59,19 @@ after 64 iterations, in 2 h 26 min, with no shorts in LVS. The flow from an
 empty build folder to GDS took about 4 h 20 min, two stops included. Two
 faults keep the layout from sign-off:
 
-- The clock stage changes the logic: the final netlist differs from the
+- The clock stage changed the logic: the final netlist differs from the
   synthesized one at 54 points in banks 2 and 3, and the gate-level bench
-  fails on it. The placed database is equivalent, the clock stage's is not,
-  and the clock stage of run r09 also fails, so the cause lies in a step
-  that r08 did not have (scan chain restitching or hold repair with the
-  kit's hold buffers). Power and IR drop could not run on this netlist.
-- The ECO extracts parasitics before the database is written, which drops
-  the router's patches, so the routing and DRC checks fail on shapes that
-  the router had made good.
+  fails on it, so power and IR drop could not run. The scan restitching
+  moved each chain's end at a repair buffer that also drove the old last
+  flop's functional loads. Mended after r10: from r10's placed database the
+  clock stage now passes the equivalence check and the scan shift
+  simulation.
+- The ECO extracted parasitics before the database was written, which
+  dropped the router's patches, so the routing and DRC checks fail on shapes
+  that the router had made good. Mended after r10 (commit 08743c2): the
+  final stage on r10's routed database keeps the patches.
+
+Neither mend has been through a whole run yet.
 
 Also open: hold at every corner (the ECO adds no hold cells, because the
 router has no incremental mode and would route the whole die again), 13
