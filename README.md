@@ -32,8 +32,8 @@ run. Rows that name another run say so.
 | final netlist equal to the synthesized one | proved | 4 of 6 items; 54 points in banks 2 and 3 differ | r10 sign-off run, equiv (fails) |
 | coverage, lines and branches | at least 90% | 100%, 100% | r10 sign-off run |
 | mutants caught, all and control | at least 85% and 70% | default draw 29 of 30, 19 of 20; seeds 2, 3, 4: 26, 30, 29 of 30 | `signoff run --only mutants [--seed N]` |
-| no unknown control output after reset | none | none over 608 cycles, RTL and r08's final netlist | `make four-state`, `make four-state-netlist` |
-| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r08 final netlist |
+| no unknown control output after reset | none | none over 608 cycles, RTL and r10's final netlist | `make four-state`, `make four-state-netlist` (r10) |
+| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r10 final netlist |
 | starting utilization | 53% | 53.01% | `check_floorplan` (CI) |
 | aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI) |
 | pin order and sides | as documented | 399 pins on their edges and in order | `make check-pins` (CI) |
@@ -44,7 +44,7 @@ run. Rows that name another run say so.
 | slew | within limits | 22 pins over at SS, worst 360 ps against 320 ps | r10 sign-off run, electrical |
 | clock-pin slew at TT | at most 60 ps | up to 111.6 ps at 11 of 11,824 pins | r10 sign-off run, clocks |
 | clock insertion at SS | `clk_cfg` at `clk_core`'s | `clk_core` 386 to 564 ps, `clk_cfg` 467 to 538 ps | r10 final database |
-| farthest-bank paths (T, O, U loop) | met | bank 2: T +579.3, O +469.2, U loop +322.9 ps at SS | r08 `farthest-bank` |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +507.7, O +426.2, U loop +236.1 ps at SS | r10 `farthest-bank` on the sign-off parasitics |
 | static IR drop per rail | at most 3% | 0.94% on VDD, 0.92% on VSS at 117 mW | r08 sign-off run (r10 could not run it) |
 | signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r10 sign-off routing check |
 | detailed route | clean | 4 violations (M4, first read-data pin of four tag macros) | r10 router |
@@ -78,7 +78,11 @@ router has no incremental mode and would route the whole die again), 13
 setup endpoints, 22 slew pins, clock-pin slew on one leaf of bank 0, and
 the router's 4 violations at the tag macros' first read-data pin. Each
 stands in `signoff/pending` with its figure. The own checks of `make
-signoff` and the hand-off views have not run on r10.
+signoff` on r10 passed as far as they had run at this commit (floorplan and
+its keep-out wire case, SLVT share, four-state on the RTL and the final
+netlist with its failing case, scan shift, farthest bank and its failing
+case, lookup rate at 16 entries, the hand-off views); the view checks had
+not ended.
 
 ## RTL freeze
 
