@@ -192,7 +192,7 @@ were taken (``check_floorplan`` on the routed database and its keep-out
 wire case, the SLVT share at 15.5%, the four-state runs on the RTL and
 on the final netlist with its failing case, the scan shift through 16 chains,
 the farthest-bank report and its failing case, the lookup rate at 16
-entries and the hand-off views passed; the view checks had not ended). The
+entries, and the hand-off views with their checks passed). The
 farthest bank, bank 2, has T +507.7 ps, O +426.2 ps and the U loop +236.1
 ps at SS on the sign-off parasitics.
 

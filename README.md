@@ -81,8 +81,8 @@ stands in `signoff/pending` with its figure. The own checks of `make
 signoff` on r10 passed as far as they had run at this commit (floorplan and
 its keep-out wire case, SLVT share, four-state on the RTL and the final
 netlist with its failing case, scan shift, farthest bank and its failing
-case, lookup rate at 16 entries, the hand-off views); the view checks had
-not ended.
+case, lookup rate at 16 entries, the hand-off views and their checks).
+`make signoff` failed as a whole because the sign-off run failed.
 
 ## RTL freeze
 
