@@ -93,7 +93,7 @@ $(eval $(call stamp,cts,$(BUILD_DIR)/3_2_place.odb flow/lib/cts.tcl flow/lib/hol
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha | $(BUILD_DIR)/3_2_place.odb
 	$(call run_stage,cts,$(call openroad,3_2_place.odb) flow/lib/cts.tcl)
 
-$(eval $(call stamp,groute,$(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place cts route,$(OPENROAD_VERSION)))
+$(eval $(call stamp,groute,$(BUILD_DIR)/4_cts.odb flow/lib/global_route.tcl flow/lib/hold_fix.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place cts route,$(OPENROAD_VERSION)))
 $(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha | $(BUILD_DIR)/4_cts.odb
 	$(call run_stage,groute,$(call openroad,4_cts.odb) flow/lib/global_route.tcl)
 

@@ -14,11 +14,18 @@ report_stage_timing global_route_unrepaired
 
 # repair on the routed wires
 # The routed clock nets move the leaves by tens of picoseconds from the estimate after the tree, so setup
-# is repaired again here and the cells that moved are routed again. Hold stays with the clock stage, because
-# here every hold buffer costs an incremental route, and one such repair had not ended after an hour.
+# is repaired again here and the cells that moved are routed again.
 repair_design
 repair_timing -setup -repair_tns 100
+
+# The repairs above upsize flops and buffer long nets without regard to hold, which left 254 macro wd_in
+# pins up to 49 ps short at FF in run r10. repair_timing -hold reroutes after every buffer, so the delay
+# cells go in by insert_buffer and are routed once with the rest.
 global_route -start_incremental
+unset_dont_use $cts(hold_buffers)
+source $::env(FLOW_DIR)/lib/hold_fix.tcl
+fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $cts(hold_margin) $route(hold_rounds)
+set_dont_use $cts(hold_buffers)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing

@@ -78,6 +78,9 @@ set place(pin_access_masters) {AO221x1 AO33x2 AO32x1 OA33x2 OA222x2 OA211x2 OA22
 set place(pin_access_padding) 2
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
 set place(setup_margin) 0
+# Nets of a BUFx2 and ten loads over 170 um passed at global route and read up to 360 ps once routed in
+# run r10, against the 320 ps limit, so placement repairs slew with a margin.
+set place(slew_margin) 20
 
 # clock tree
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -92,7 +95,9 @@ set cts(macro_leaf_reach) 30.0
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(delay_step) 20.0
 set cts(balance_quantile) 0.5
-set cts(leaf_slew) 60.0
+# The estimate is made at SS with M5 wire. In run r10 one leaf estimated at 56.9 ps read 111.6 ps at TT
+# once routed, and others up to 1.5 times their estimate, so leaves are split from 40 ps on.
+set cts(leaf_slew) 40.0
 set cts(leaf_span) 30.0
 set cts(leaf_split_buffer) BUFx8_ASAP7_75t_L
 set cts(trunk_buffers) {^clkbuf_[01]_}
@@ -103,6 +108,7 @@ set route(max_layer) M7
 set route(min_clock_layer) M4
 set route(max_clock_layer) M7
 set route(adjustment) 0.25
+set route(hold_rounds) 4
 
 # detailed routing
 # The router counts its iterations from 0 and stops after the one numbered here, or earlier once clean.
@@ -114,7 +120,7 @@ set eco(slvt_max) 0.30
 set eco(hold_margin) 5
 # The router has no incremental mode: after 686 hold cells in run r10 it started its first iteration over
 # the whole die again (20% in 6 minutes). Hold cells wait until that cost fits the flow, so hold is left
-# to the clock stage's repair.
+# to the repairs of the clock and global route stages.
 set eco(hold_rounds) 0
 
 # path report, by instance path
