@@ -5,7 +5,7 @@ set_dont_use $place(dont_use)
 estimate_parasitics -placement
 
 # repair at the slow corner before legalizing
-repair_design -slew_margin $place(slew_margin)
+repair_design
 repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100
 detailed_placement
 optimize_mirroring

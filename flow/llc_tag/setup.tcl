@@ -78,9 +78,6 @@ set place(pin_access_masters) {AO221x1 AO33x2 AO32x1 OA33x2 OA222x2 OA211x2 OA22
 set place(pin_access_padding) 2
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
 set place(setup_margin) 0
-# Nets of a BUFx2 and ten loads over 170 um passed at global route and read up to 360 ps once routed in
-# run r10, against the 320 ps limit, so placement repairs slew with a margin.
-set place(slew_margin) 20
 
 # clock tree
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
