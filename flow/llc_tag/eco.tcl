@@ -12,17 +12,78 @@ source $::env(FLOW_DIR)/lib/eco_repair.tcl
 swap_setup_paths $eco(swap_rounds) $eco(slvt_max)
 swap_slew_drivers $eco(slvt_max)
 
-# hold by delay cells at the pins that can take them
-set added 0
-if {$eco(hold_rounds) > 0} {
-  set_dont_use $place(dont_use)
-  unset_dont_use $cts(hold_buffers)
-  source $::env(FLOW_DIR)/lib/hold_fix.tcl
-  set added [fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $eco(hold_margin) $eco(hold_rounds)]
+# Each net's pins, with each cell's master less its threshold-voltage flavour, its location and its
+# orientation, so that the nets which the repairs below change can be found. A swap of flavour moves no wire.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} master
+      lappend list "[$inst getName] $master [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
 }
 
-# New cells are legalized and the design routed again. The size of each net's wire encoding is kept
-# before the route, so that the log counts the nets whose wires the router changed.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} master
+    dict set masters [$inst getName] $master
+  }
+  return $masters
+}
+
+set pins_before [net_pins]
+set masters_before [cell_masters]
+
+# slew by sizing and buffering on the routed wires
+set_dont_use $place(dont_use)
+if {$eco(slew_repair)} {
+  repair_design
+}
+
+# hold by delay cells at the pins that can take them
+if {$eco(hold_rounds) > 0} {
+  unset_dont_use $cts(hold_buffers)
+  source $::env(FLOW_DIR)/lib/hold_fix.tcl
+  fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $eco(hold_margin) $eco(hold_rounds)
+  set_dont_use $cts(hold_buffers)
+}
+
+# New and resized cells are legalized with every other cell locked, so that only their nets change. Each
+# net whose pins changed loses its wire and is routed again.
+set locked {}
+set new_cells 0
+dict for {name master} [cell_masters] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
+    incr new_cells
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$new_cells} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changed {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+puts "eco: $new_cells cells added or resized, [llength $changed] nets changed"
+
+# The size of each net's wire encoding is kept before the route, so that the log counts the nets whose
+# wires the router changed.
 proc wire_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -34,17 +95,22 @@ proc wire_signatures {} {
   return $signatures
 }
 
-if {$added} {
-  detailed_placement
+if {[llength $changed]} {
+  foreach name $changed {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental -allow_congestion
   set before [wire_signatures]
   set start [clock seconds]
   detailed_route -output_drc $reports/5_3_eco.drc.rpt -droute_end_iter $detail(end_iteration) -verbose 1
   set after [wire_signatures]
-  set changed 0
+  set rerouted 0
   dict for {name signature} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
-      incr changed
+      incr rerouted
     }
   }
   set violations 0
@@ -54,5 +120,5 @@ if {$added} {
     close $report
   }
   puts [format "eco: detailed route in %d s changed the wires of %d of %d routed nets, %d violations left" \
-    [expr {[clock seconds] - $start}] $changed [dict size $after] $violations]
+    [expr {[clock seconds] - $start}] $rerouted [dict size $after] $violations]
 }

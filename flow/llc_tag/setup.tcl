@@ -115,10 +115,12 @@ set detail(end_iteration) 63
 set eco(swap_rounds) 6
 set eco(slvt_max) 0.30
 set eco(hold_margin) 5
-# The router has no incremental mode: after 686 hold cells in run r10 it started its first iteration over
-# the whole die again (20% in 6 minutes). Hold cells wait until that cost fits the flow, so hold is left
-# to the repairs of the clock and global route stages.
+# The router has no incremental mode. On run r10's routed database, 580 new cells (573 for hold, 7 for
+# slew) changed 917 nets, and the router's first iteration then took 44 minutes on 8 threads over the whole
+# die and left 7,307 violations. Repairs that add cells therefore stay off, and hold and slew are left to
+# the repairs before routing.
 set eco(hold_rounds) 0
+set eco(slew_repair) 0
 
 # path report, by instance path
 set report(issue) {^u_arbiter\.a_}
