@@ -244,8 +244,10 @@ not been run on a routed layout yet.
        way at the largest values 1 to 3, read and forwarded. The survivors
        left rewrite unchanged macro rows, set the value of an invalid way or
        choose between duplicate tag matches that cannot occur, so no port
-       sees them. One moves the first ``arready`` after a reset one cycle
-       earlier, which the interface specification leaves free.
+       sees them. One moved the first ``arready`` after a reset one cycle
+       earlier. The interface specification now fixes that edge, and the
+       configuration reset run checks it (seed 3 then caught 30 of 30,
+       control 20 of 20).
      - sign-off mutants check at the default seed and seeds 2, 3 and 4:
        29, 26, 30 and 29 of 30 caught, control 19, 19, 19 and 18 of 20
      - closed

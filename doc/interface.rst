@@ -465,7 +465,11 @@ AXI4-Lite readies       low                                          low
 ======================  ===========================================  ==========================================
 
 The AXI4-Lite readies are low while either domain is in reset, because its
-registers live in both. The AXI4-Lite port sees the core reset through a
+registers live in both. They are registered, so they rise at the first
+``clk_cfg`` edge after the internal reset has fallen, and an access that
+waits through a configuration reset is accepted at the second ``clk_cfg``
+edge after it. Counted in ``clk_core`` cycles from the first ``clk_cfg`` edge
+that sees ``rst_cfg_n`` high, that is cycle 6. The AXI4-Lite port sees the core reset through a
 ``clk_cfg`` register, so its readies and responses follow the core's
 internal reset at the next ``clk_cfg`` edge, at assertion and at release. An
 access to a ``clk_core`` register accepted in between is dropped with the

@@ -2749,8 +2749,9 @@ module llc_tag_tb;
     $display("FIGURE cfg_reset_first_access_cycles %0d", rd_accept_edge - cfg_rise);
     if (rd_data != 32'hC)
       fail($sformatf("CONTROL read %08h after the configuration reset", rd_data));
-    if (rd_accept_edge > cfg_rise + 8)
-      fail($sformatf("first AXI access after the configuration reset accepted %0d cycles after it ended",
+    // internal reset low from cfg_rise + 2, arready from cfg_rise + 4, the waiting read taken at cfg_rise + 6
+    if (rd_accept_edge != cfg_rise + 6)
+      fail($sformatf("first AXI access after the configuration reset accepted %0d cycles after it ended, not 6",
                      rd_accept_edge - cfg_rise));
     bypasses = bypass_outcomes;
     wait_cycles(300);
