@@ -452,8 +452,11 @@ The band between the rows is about 104 um tall on the west side and 77 um on
 the east, below bank 3. It holds the four replacement macros and the central
 logic.
 
-* Each replacement macro stands in the band against its own bank's row, near
-  the middle of the bank, with its pins toward that bank's U logic. South ones
+* Each replacement macro stands in the band two M4 tracks (0.096 um) from its
+  own bank's row, near the middle of the bank, with its pins toward that
+  bank's U logic. Its first read-data pin lies 48 nm from its edge on the row
+  side, and M4 keeps 72 nm from the tag macro's wide obstruction, so the
+  macros cannot abut. South ones
   are R0 or MY, north ones MX or R180, so their address and control ends face
   the middle of the band. The east band is shorter than two replacement
   macros one above the other (84 um), so the macros of banks 1 and 3 are

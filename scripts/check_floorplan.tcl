@@ -301,9 +301,9 @@ dict for {bank insts} $banks {
   set repl [lindex $repls 0]
   set box [$repl getBBox]
   set row_top [[lindex $tags 0] getBBox]
-  set touching [expr {$bank < 2 ? abs([$box yMin] - [$row_top yMax]) : abs([$box yMax] - [$row_top yMin])}]
-  if {$touching > $tolerance || [$box xMax] <= [[[lindex $tags 0] getBBox] xMin] || [$box xMin] >= [[[lindex $tags 3] getBBox] xMax]} {
-    lappend faults "[$repl getName] is not against its bank"
+  set gap [expr {$bank < 2 ? [$box yMin] - [$row_top yMax] : [$row_top yMin] - [$box yMax]}]
+  if {abs($gap - round($floorplan(repl_gap) * $dbu)) > $tolerance / 10 || [$box xMax] <= [[[lindex $tags 0] getBBox] xMin] || [$box xMin] >= [[[lindex $tags 3] getBBox] xMax]} {
+    lappend faults "[$repl getName] is not [format %.3f $floorplan(repl_gap)] um from its bank's row"
   }
   set orient [lindex {MY R0 R180 MX} $bank]
   if {[$repl getOrient] ne $orient} {

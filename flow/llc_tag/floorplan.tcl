@@ -137,6 +137,9 @@ foreach bank {0 1 2 3} {
 # replacement macros
 # Each stands against its bank over the back-to-back joint in the middle of the bank. Bank 3's goes to the
 # west end of its bank instead, because the lowered row leaves too little height above bank 1's.
+# A replacement macro's first read-data pin lies 48 nm from its edge on the row side, and M4 keeps 72 nm
+# from the tag macro's wide obstruction, so with the macros abutted in run r10 the router left one spacing
+# violation at that pin in every bank. The two stand two M4 tracks apart.
 set repl_master [[dict get $repls 0] getMaster]
 set repl_width [$repl_master getWidth]
 set repl_height [$repl_master getHeight]
@@ -145,7 +148,8 @@ foreach bank {0 1 2 3} orient {MY R0 R180 MX} {
   if {$bank == 3} {
     set x $bank_left($bank)
   }
-  set y [expr {$bank < 2 ? $bank_y($bank) + $macro_height : $bank_y($bank) - $repl_height}]
+  set gap [dbu $floorplan(repl_gap)]
+  set y [expr {$bank < 2 ? $bank_y($bank) + $macro_height + $gap : $bank_y($bank) - $repl_height - $gap}]
   set inst [dict get $repls $bank]
   $inst setOrient $orient
   $inst setLocation $x $y

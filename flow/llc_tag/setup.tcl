@@ -31,6 +31,7 @@ set floorplan(macro_pin_layer) M4
 set floorplan(keepout) 25.0
 set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7}
 set floorplan(bank3_drop) 27.0
+set floorplan(repl_gap) 0.096
 set floorplan(tap_distance) 25
 set floorplan(pin_pitch) 0.384
 set floorplan(pin_length) 0.4
