@@ -6,8 +6,8 @@ concrete cases through it step by step. The faults found, with their fixes,
 are listed below. Every fix is in the plan and, where it shows at the ports,
 in the interface specification. A row stays open until every test or run
 that covers it exists and passes. The bench runs and models named here pass
-as of the README's commit; the sign-off checks named in the open rows have
-not been run on a routed layout yet.
+as of the README's commit. The sign-off checks are those of run r11, which
+is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -133,16 +133,16 @@ not been run on a routed layout yet.
        target is set at SS. A grid that misses 3% at SS could pass.
      - medium
      - The specification judges the drop at SS.
-     - sign-off ir check
-     - open
+     - sign-off ir check: 0.97% on VDD and 0.92% on VSS at SS (run r11)
+     - closed
    * - R13
      - The two synchronous clocks were not declared related, so the crossings
        check would report every register transfer between them as
        unsynchronized.
      - medium
      - The specification declares ``clk_core`` and ``clk_cfg`` related.
-     - sign-off crossings check
-     - open
+     - sign-off crossings check: 6 of 6 items in both modes (run r11)
+     - closed
    * - R14
      - The specification's cell limit of 96,000, with the ratio of 1.5 that
        the size check allows, passes a synthesized netlist of up to 144,000
@@ -173,7 +173,8 @@ not been run on a routed layout yet.
        and releases on clock edges. The core reset is registered into
        ``clk_cfg`` before the configuration side uses it.
      - ``+test=reset_core``, ``+test=reset_cfg``, sign-off crossings check
-     - open
+       (both reset crossings, run r11)
+     - closed
    * - R17
      - A steady stream of victims rotating over the four banks keeps the
        victim queue above three quarters, so it wins every grant and an
@@ -192,7 +193,8 @@ not been run on a routed layout yet.
      - The constraints add 20 ps of pin skew to the setup and hold
        uncertainty of crossing paths in both directions, and the chip must keep the pin skew
        within 20 ps (Integration notes, section Clocks).
-     - sign-off timing of both modes
+     - sign-off timing of both modes. Run r11 misses hold on 19 counter
+       reads from ``clk_core`` into ``u_cfg.r_data_q`` by up to 5.1 ps at FF
      - open
    * - R19
      - The sign-off constraints held ``scan_en`` by case analysis in both

@@ -91,7 +91,19 @@ hold no more than about 200 ps of insertion delay (0.05 x 200 ps on each side,
 
 Inside the block the ``clk_cfg`` tree is delayed to the insertion delay of the
 ``clk_core`` tree, so the two pins see about the same insertion delay. The
-Liberty model gives both.
+Liberty model gives both. On run r11's extracted layout:
+
+=============  ===================  ===================
+clock          insertion at SS      insertion at FF
+=============  ===================  ===================
+``clk_core``   377 to 569 ps        225 to 333 ps
+``clk_cfg``    467 to 537 ps        270 to 310 ps
+=============  ===================  ===================
+
+The port budgets assume that the registers at the ports see little skew.
+In run r11 the spread of ``clk_core`` at its 6,868 port registers was
+64.0 ps at SS, 42.7 ps at TT and 33.9 ps at FF, and that of ``clk_cfg`` at
+its 148 port registers at most 5.2 ps.
 
 Resets
 ------
@@ -158,7 +170,9 @@ these pins.
 
 The static IR drop inside the block is at most 3% of the supply on each rail
 at SS, 18.9 mV at 0.63 V, at the workload's power. The block takes the whole
-3% as the specification gives it. It is measured with the block fed over its
+3% as the specification gives it. Run r11 measured 0.97% (6.11 mV) on
+``VDD`` and 0.92% (5.79 mV) on ``VSS`` at 117.5 mW, which leaves the chip
+about 2% of each rail. It is measured with the block fed over its
 M9 supply pins, which run the whole height of the block. The chip's own drop,
 from the supply down to those pins, adds to it and must be budgeted at the
 chip level.
@@ -188,8 +202,13 @@ item                            power              basis
 16 tag macros (256x128)         48 mW              3 mW each, assumed
 4 replacement macros (256x64)   8 mW               2 mW each, assumed
 macros together                 56 mW (89 mA)      at 0.63 V
-logic                           from the workload  sign-off power analysis at
-                                run                the workload's activity
+whole block at the workload     117.5 mW           sign-off power analysis at
+                                                   SS with the workload run's
+                                                   activity (run r11)
+of which macros                 102.7 mW           the assumed figures added
+                                                   to the macro models' own
+of which clock tree             4.8 mW
+of which other cells            10.0 mW            registers 5.0, logic 5.0
 ==============================  =================  ==========================
 
 The macro rows draw about 2.1 W/mm2, the highest density in the block, and the

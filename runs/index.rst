@@ -125,6 +125,16 @@ them.
      - 4 (router); no shorts in LVS; routing and DRC fail on dropped patches
      - 9,765 final (35,046 with macros)
      - `r10_router_load`_
+   * - r11 hold at global route
+     - 4809166 to c823b7f
+     - GDS; whole sign-off run from an empty build folder
+     - -9.9 (sign-off, extracted)
+     - -226.2 over 49 endpoints (sign-off)
+     - -5.4 at SS, -5.1 at FF (sign-off, extracted)
+     - 1 congested edge left
+     - 4 (router); DRC and LVS pass
+     - 9,642 final (34,922 with macros)
+     - `r11_hold_at_route`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -136,3 +146,4 @@ them.
 .. _r08_first_gds: r08_first_gds.rst
 .. _r09_hold_cells: r09_hold_cells.rst
 .. _r10_router_load: r10_router_load.rst
+.. _r11_hold_at_route: r11_hold_at_route.rst

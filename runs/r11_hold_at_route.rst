@@ -104,3 +104,130 @@ cells after global route                56,216           57,356
 clock stage                             20 min           21 min
 global route                            25 min           42 min
 ======================================  ===============  ===============
+
+Detailed routing on 14 threads, from the router's log:
+
+======================================  ===============  ===============
+router                                  r10              r11
+======================================  ===============  ===============
+violations after iteration 0            22,425           22,432
+iteration 0                             34 min           29 min
+violations after iteration 1            3,157            3,244
+iteration 1                             45 min           45 min
+violations after iterations 2 and 3     1,943, 49        1,988, 52
+violations at the end                   4                4
+route stage                             2 h 26 min       2 h 35 min
+peak memory                             26.5 GB          26.8 GB
+======================================  ===============  ===============
+
+::
+
+  [INFO DRT-0199]   Number of violations = 22432.
+  [INFO DRT-0267] cpu time = 05:39:45, elapsed time = 00:29:02, memory = 20241.32 (MB), peak = 23042.40 (MB)
+  [INFO DRT-0199]   Number of violations = 3244.
+  [INFO DRT-0267] cpu time = 09:04:59, elapsed time = 00:45:25, memory = 22808.50 (MB), peak = 26770.82 (MB)
+
+The four violations left are the same as in r10, one in each bank, from
+iteration 6 to iteration 63. They sit at ``read_word[0]``, which is the
+first read-data pin of the bank's replacement macro, not of the tag macro
+that the marker names. The replacement macro abuts the tag row, its first
+read-data pin lies 48 nm from that edge, and M4 keeps 72 nm from a wide
+shape such as the tag macro's obstruction, so no route to the pin can pass.
+The floorplan now leaves 0.096 um, two M4 tracks, between the replacement
+macros and their rows (commit bd645ff). That change comes after this run and
+has been through floorplanning and ``check_floorplan`` only.
+
+ECO and final stage
+-------------------
+
+On the routed database, before any repair, setup was -44.0 ps (TNS -1,920.6
+ps) at SS as the flow timed it. Five rounds of threshold-voltage swaps
+changed 377 cells and left no endpoint below zero; 25 drivers of nets over
+the slew limit were swapped as well (107 pins over the limit before). SLVT
+stands at 15.3% of 57,356 cells. The final stage then read setup +0.5 ps and
+hold -17.7 ps, and sign-off read setup -9.9 ps.
+
+The difference is the port budgets. Each takes its reference pin's arrival
+when the SDC is read, and the final stage read its parasitics after the SDC,
+so it timed the ``req_data`` inputs against a reference that sign-off, which
+reads the parasitics first, does not use. Read in sign-off's order, the same
+routed database starts at TNS -5,989.5 ps instead of -1,920.6 ps. Every stage
+now reads the parasitics before the SDC where it has them (commit after this
+run). On r11's routed database that ECO swapped 678 cells and left three
+endpoints below zero, all inputs with no cell left to swap::
+
+  eco_routed: wns -44.0 tns -5989.5
+  eco: round 4, 3 setup endpoints below 0, 0 cells one flavour faster
+  eco: 678 threshold-voltage swaps, SLVT 15.3% of 57356 cells
+
+Clock tree
+----------
+
+From the final database and its extracted parasitics:
+
+=============  ===================  ===================  =====================
+clock          insertion at SS      insertion at FF      port skew (SS, TT, FF)
+=============  ===================  ===================  =====================
+``clk_core``   377 to 569 ps        225 to 333 ps        64.0, 42.7, 33.9 ps
+``clk_cfg``    467 to 537 ps        270 to 310 ps        5.2, 3.4, 2.8 ps
+=============  ===================  ===================  =====================
+
+``clk_cfg``'s insertion lies inside ``clk_core``'s range, as the plan asks.
+The port skew of ``clk_core`` at SS is 1.5 ps over its 62.5 ps limit at two
+of 6,868 port registers (worst ``u_out.u_rsp_fifo.read_q[5]``, 528.3 ps
+against a mean of 464.2 ps). Three register clock pins read over 60 ps at TT
+(75.5 ps at ``u_req_queue.gen_entry[28].wait_vic_q[2]``), against 11 pins up
+to 111.6 ps in r10.
+
+Sign-off run
+------------
+
+``signoff run signoff/llc_tag.toml -j 14 --record`` on the r11 GDS (signoff
+1.6d), started by ``make signoff``; it took 15.5 minutes. Its verdict line::
+
+  SIGNOFF FAIL llc_tag (not signed off): 17 passed; failed: gatesim, equiv, rtl, power, ir, drc, lvs; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Of the failed checks, each failed only on its ``pending/*`` item, because
+``signoff/pending`` still listed r10's miss for it::
+
+  fail pending/*: nothing fails under the pending row llc_tag:equiv: remove the row
+
+Every other item of those seven checks passed, and the rows are removed.
+``runs/signoff.csv`` holds the 32 figures that the run recorded.
+
+==================  ==========================  ==========================
+check               r10                         r11
+==================  ==========================  ==========================
+setup at SS         -4.3 ps, 13 endpoints       -9.9 ps, 49 endpoints
+hold at SS, TT, FF  -37.4, -43.9, -48.7 ps      -5.4, +0.6, -5.1 ps
+hold endpoints, FF  214                         19
+slew at SS          22 pins, worst 360 ps       6 pins, worst 339.8 ps
+clock-pin slew TT   11 pins, 111.6 ps           3 pins, 75.5 ps
+port skew, SS       59.7 ps                     64.0 ps (limit 62.5)
+router              4 after 64 iterations       4 after 64 iterations
+routing check       patch markers               the router's 4
+DRC                 6 of 9 items fail           pass
+LVS                 12 wires missing            pass
+equivalence         4 of 6 (fails)              6 of 6, and RTL 6 of 6
+gate-level bench    final netlist fails         24 of 24
+power, IR drop      not run                     117.5 mW, 0.97% and 0.92%
+==================  ==========================  ==========================
+
+The setup misses are all inputs: ``req_data`` bits into the wait flags of
+the request queue's entries (``wait_req_q``, ``wait_vic_q``), the class
+that run r08's record traced to a 123 um port wire with a fanout of 36 and an
+early capture clock. The final stage read them as met, for the reason given
+under ECO and final stage. The hold misses at FF are the counter reads
+from ``clk_core`` into ``u_cfg.r_data_q``, timed with 28 ps of hold
+uncertainty (8 ps and the 20 ps pin skew allowance). Global routing read
++7.0 ps of hold at worst, so the routed wires took at least 12 ps from these
+paths. The one at SS is ``req_data[66]`` into a request entry.
+
+The own checks of ``make signoff`` all passed: ``check_floorplan`` on the
+routed database and its keep-out wire case, the SLVT share (15.3% of 57,356
+cells), the four-state runs on the RTL and on the final netlist and the
+netlist's failing case, the scan shift through 16 chains over 843 cycles,
+the farthest-bank report and its failing case, the lookup rate at 16
+entries and its failing cases, and the hand-off views with their checks.
+The farthest bank, bank 2, has T +520.8 ps, O +415.5 ps and the U loop
++225.6 ps at SS on the sign-off parasitics.

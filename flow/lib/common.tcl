@@ -55,13 +55,19 @@ proc read_sdc_strict {file} {
   }
 }
 
-# Port budgets count from the built tree once it exists, so every stage after it passes 1.
-proc load_stage {corners {clock_tree_built 0}} {
+# Port budgets count from the built tree once it exists, so every stage after it passes 1. They take their
+# reference pin's arrival when the SDC is read, so parasitics, where given, are read first, as sign-off does.
+proc load_stage {corners {clock_tree_built 0} {spef ""}} {
   global stage_in
   set ::clock_tree_built $clock_tree_built
   read_db $stage_in
   read_kit_libs $corners
   set_kit_rc
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   read_sdc_strict $::env(FLOW_SDC)
   set_cell_padding
 }

@@ -87,3 +87,53 @@ proc swap_slew_drivers {slvt_max} {
   }
   puts "eco: $pins pins over the slew limit, $swapped drivers one flavour faster"
 }
+
+proc slower_flavour {master} {
+  foreach {faster slower} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$faster $master]} {
+      return [string range $master 0 end-[string length $faster]]$slower
+    }
+  }
+  return ""
+}
+
+# Hold by threshold-voltage swaps: gates on every short path move one flavour slower per round, where the
+# setup slack of every path through the gate covers setup_cost. Like the setup swaps, they move no wire.
+proc swap_hold_paths {rounds margin setup_cost} {
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # The paths' pins are all taken before any slack is asked for, since a slack query may update the
+    # timing and free the paths (OpenROAD crashed on the next path's points).
+    set pins {}
+    set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        lappend pins [get_property $point pin]
+      }
+    }
+    set ends [llength $paths]
+    set names {}
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[get_property $pin direction] ne "output" || ![llength $cell]} continue
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup > $setup_cost} {
+        lappend names [get_full_name $cell]
+      }
+    }
+    set round_swaps 0
+    foreach name [lsort -unique $names] {
+      set cell [get_cells $name]
+      set master [get_property [get_property $cell liberty_cell] name]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} $master]} continue
+      set slower [slower_flavour $master]
+      if {$slower eq ""} continue
+      replace_cell $cell $slower
+      incr round_swaps
+    }
+    incr swapped $round_swaps
+    puts "eco: round $round, $ends hold endpoints below [format %.1f $margin] ps, $round_swaps cells one flavour slower"
+    if {!$round_swaps} break
+  }
+  puts "eco: $swapped threshold-voltage swaps for hold"
+}

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
-load_stage {slow fast} 1
+load_stage {slow fast} 1 $::env(ROUTED_SPEF)
 set_propagated_clock [all_clocks]
 source $::env(BLOCK_DIR)/eco.tcl
 

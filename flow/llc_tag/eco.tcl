@@ -1,7 +1,4 @@
-# routed parasitics on both corners, extracted in a session of their own
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ROUTED_SPEF)
-}
+# routed parasitics on both corners, extracted in a session of their own and read with the stage
 report_stage_timing eco_routed
 
 set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(min_clock_layer)-$route(max_clock_layer)
@@ -11,6 +8,7 @@ global_route -start_incremental
 source $::env(FLOW_DIR)/lib/eco_repair.tcl
 swap_setup_paths $eco(swap_rounds) $eco(slvt_max)
 swap_slew_drivers $eco(slvt_max)
+swap_hold_paths $eco(swap_rounds) $eco(hold_margin) $eco(hold_swap_setup)
 
 # Each net's pins, with each cell's master less its threshold-voltage flavour, its location and its
 # orientation, so that the nets which the repairs below change can be found. A swap of flavour moves no wire.

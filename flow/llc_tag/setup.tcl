@@ -116,6 +116,8 @@ set detail(end_iteration) 63
 set eco(swap_rounds) 6
 set eco(slvt_max) 0.30
 set eco(hold_margin) 5
+# gates go one flavour slower for hold only where every path through them keeps this setup slack (ps)
+set eco(hold_swap_setup) 40
 # The router has no incremental mode. On run r10's routed database, 580 new cells (573 for hold, 7 for
 # slew) changed 917 nets, and the router's first iteration then took 44 minutes on 8 threads over the whole
 # die and left 7,307 violations. Repairs that add cells therefore stay off, and hold and slew are left to

@@ -10,79 +10,81 @@ most one data-array command. The specification is in `doc/`.
 
 ![routed layout](doc/images/llc_tag_routed.png)
 
-Routed layout of run r10, M4 to M7 only: tag macros in two rows at the south
+Routed layout of run r11, M4 to M7 only: tag macros in two rows at the south
 and north edges with their pin channels between pairs, replacement macros
 in the band between the rows, the keep-out at the northeast corner.
 
 ## Targets
 
-Figures from run r10 (`runs/r10_router_load.rst`): one `make signoff` from an
-empty build folder on a checkout of commit 19617c4, continued from global
-routing after commit 4f16117 and from the final stage after commit f813b53,
+Figures from run r11 (`runs/r11_hold_at_route.rst`): one `make signoff` from
+an empty build folder, every stage on inputs identical to commit c823b7f,
 with `signoff` 1.6d. Bench, coverage and mutant figures are from the same
-run. Rows that name another run say so.
+run. Rows that name another run say so. Later commits change the flow (the
+replacement macros' gap, the ECO's parasitics order and hold swaps), and
+have not been through a whole run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r10 bench `+test=workload` |
-| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | `make rate-depth16` (`scripts/rate_depth.sh 16`), on commit de0df61's bench |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r10 bench `+test=latency` |
-| bench runs on the RTL | all pass | 16 of 16 items | r10 sign-off run, bench |
-| bench on the synthesized and final netlists | all pass | synthesized 48 of 48 runs; final netlist fails 44 of 48 | r10 sign-off run, gatesim (fails) |
-| final netlist equal to the synthesized one | proved | 4 of 6 items; 54 points in banks 2 and 3 differ | r10 sign-off run, equiv (fails) |
-| coverage, lines and branches | at least 90% | 100%, 100% | r10 sign-off run |
-| mutants caught, all and control | at least 85% and 70% | default draw 29 of 30, 19 of 20; seeds 2, 3, 4: 26, 30, 29 of 30 | `signoff run --only mutants [--seed N]` |
-| no unknown control output after reset | none | none over 608 cycles, RTL and r10's final netlist | `make four-state`, `make four-state-netlist` (r10) |
-| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r10 final netlist |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r11 bench `+test=workload` |
+| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | r11 `make rate-depth16` (`scripts/rate_depth.sh 16`) |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r11 bench `+test=latency` |
+| bench runs on the RTL | all pass | 16 of 16 items | r11 sign-off run, bench |
+| bench on the synthesized and final netlists | all pass | 48 of 48 runs on each (12 bench runs from 4 starts) | r11 sign-off run, gatesim |
+| final netlist equal to the synthesized one and to the RTL | proved | equiv: 11,824 registers, 133 outputs, 2,524 macro inputs; rtl: 11,783 registers, 133 outputs, 2,524 macro inputs | r11 sign-off run, equiv and rtl |
+| coverage, lines and branches | at least 90% | 100%, 100% | r11 sign-off run |
+| mutants caught, all and control | at least 85% and 70% | default draw 29 of 30, 19 of 20 (r11); seed 3: 30 of 30, 20 of 20 (commit c823b7f); seeds 2 and 4: 26 and 29 of 30 (commit 327459f) | `signoff run --only mutants [--seed N]` |
+| no unknown control output after reset | none | none over 608 cycles, RTL and final netlist | r11 `make four-state`, `make four-state-netlist` |
+| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r11 final netlist |
 | starting utilization | 53% | 53.01% | `check_floorplan` (CI) |
 | aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI) |
 | pin order and sides | as documented | 399 pins on their edges and in order | `make check-pins` (CI) |
-| SLVT share of cells | at most 35% | 15.5% of 56,216 cells | r10 ECO log |
-| cells | about 48,000 | 45,266 synthesized (size check); 56,216 after the ECO | r10 |
-| setup at SS with OCV | met | -4.3 ps, 13 of 26,200 endpoints | r10 sign-off run, slack |
-| hold at SS, TT and FF | met | -37.4, -43.9 and -48.7 ps; 214 endpoints miss at FF | r10 sign-off run, slack |
-| slew | within limits | 22 pins over at SS, worst 360 ps against 320 ps | r10 sign-off run, electrical |
-| clock-pin slew at TT | at most 60 ps | up to 111.6 ps at 11 of 11,824 pins | r10 sign-off run, clocks |
-| clock insertion at SS | `clk_cfg` at `clk_core`'s | `clk_core` 386 to 564 ps, `clk_cfg` 467 to 538 ps | r10 final database |
-| farthest-bank paths (T, O, U loop) | met | bank 2: T +507.7, O +426.2, U loop +236.1 ps at SS | r10 `farthest-bank` on the sign-off parasitics |
-| static IR drop per rail | at most 3% | 0.94% on VDD, 0.92% on VSS at 117 mW | r08 sign-off run (r10 could not run it) |
-| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r10 sign-off routing check |
-| detailed route | clean | 4 violations (M4, first read-data pin of four tag macros) | r10 router |
-| routing rules, DRC | clean | fail on the router's patches, which the ECO's extraction dropped | r10 sign-off run |
-| LVS | clean | no shorts or opens; 12 database wires missing from the GDS | r10 sign-off run |
+| SLVT share of cells | at most 35% | 15.3% of 57,356 cells | r11 `make vt-share-routed` |
+| cells | about 48,000 | 45,266 synthesized (size check); 57,356 after the ECO | r11 |
+| setup at SS with OCV | met | -9.9 ps, 49 of 26,200 endpoints (`req_data` into the wait flags) | r11 sign-off run, slack |
+| hold at SS, TT and FF | met | -5.4 ps at SS (1 endpoint), +0.6 ps at TT, -5.1 ps at FF (19 endpoints) | r11 sign-off run, slack |
+| slew | within limits | 6 pins over at SS, worst 339.8 ps against 320 ps; 1 at TT and FF | r11 sign-off run, electrical |
+| clock-pin slew at TT | at most 60 ps | 75.5 ps at 3 of 11,824 pins | r11 sign-off run, clocks |
+| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 64.0 ps at SS (2 registers over), 42.7 at TT, 33.9 at FF; `clk_cfg` 5.2 ps | r11 sign-off run, clocks |
+| clock insertion at SS | `clk_cfg` at `clk_core`'s | `clk_core` 377 to 569 ps, `clk_cfg` 467 to 537 ps | r11 final database |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +520.8, O +415.5, U loop +225.6 ps at SS | r11 `make farthest-bank` on the sign-off parasitics |
+| static IR drop per rail | at most 3% | 0.97% on VDD, 0.92% on VSS | r11 sign-off run, ir |
+| power at the workload | estimate | 117.5 mW at SS | r11 sign-off run, power |
+| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r11 sign-off routing check |
+| detailed route | clean | 4 violations (M4, first read-data pin of each replacement macro) | r11 router |
+| DRC | clean | pass (258 rules) | r11 sign-off run |
+| LVS | clean | pass: no shorts, no opens, every database wire in the GDS | r11 sign-off run |
 
 ## Status
 
-Not signed off. Run r10 is the first pass whose detailed route converged:
-22,425 violations after the first iteration (34 minutes on 14 threads), 4
-after 64 iterations, in 2 h 26 min, with no shorts in LVS. The flow from an
-empty build folder to GDS took about 4 h 20 min, two stops included. Two
-faults keep the layout from sign-off:
+Not signed off. Run r11 gave `SIGNOFF FAIL` with 17 checks passed. Its
+failed checks (gatesim, equiv, rtl, power, ir, drc, lvs) failed only
+because `signoff/pending` still held r10's rows for them, which the command
+requires to be removed once the check passes; every other item of those
+checks passed. The misses are four:
 
-- The clock stage changed the logic: the final netlist differs from the
-  synthesized one at 54 points in banks 2 and 3, and the gate-level bench
-  fails on it, so power and IR drop could not run. The scan restitching
-  moved each chain's end at a repair buffer that also drove the old last
-  flop's functional loads. Mended after r10: from r10's placed database the
-  clock stage now passes the equivalence check and the scan shift
-  simulation.
-- The ECO extracted parasitics before the database was written, which
-  dropped the router's patches, so the routing and DRC checks fail on shapes
-  that the router had made good. Mended after r10 (commit 08743c2): the
-  final stage on r10's routed database keeps the patches.
+- slack: setup -9.9 ps at SS on 49 `req_data` paths into the request
+  queue's wait flags, which the final stage did not see because it read the
+  parasitics after the SDC; hold -5.4 ps at SS at one input and -5.1 ps at
+  FF on 19 counter reads that cross from `clk_core` to `clk_cfg`.
+- clocks: three register clock pins at 75.5 ps at TT against 60 ps, and the
+  port skew of `clk_core` at SS 1.5 ps over its limit at two registers.
+- electrical: six pins over the 320 ps slew limit at SS (worst 339.8 ps),
+  and the test enable of one clock gate at TT and FF.
+- routing: the router's four M4 spacing violations at the first read-data
+  pin of each replacement macro, which abuts its tag row.
 
-Neither mend has been through a whole run yet.
+Each stands in `signoff/pending` with its figure. Against r10, the two
+faults that r10 found are mended (the final netlist is equivalent and passes
+the gate-level bench, and the routing and DRC checks pass on the router's
+patches), hold at FF went from -48.7 ps over 214 endpoints to -5.1 ps over
+19, and slew from 22 pins to 6. All own checks of `make signoff` passed on
+r11. The flow from an empty build folder to GDS took 3 h 59 min (stage
+times summed).
 
-Also open: hold at every corner (the ECO adds no hold cells, because the
-router has no incremental mode and would route the whole die again), 13
-setup endpoints, 22 slew pins, clock-pin slew on one leaf of bank 0, and
-the router's 4 violations at the tag macros' first read-data pin. Each
-stands in `signoff/pending` with its figure. The own checks of `make
-signoff` on r10 passed as far as they had run at this commit (floorplan and
-its keep-out wire case, SLVT share, four-state on the RTL and the final
-netlist with its failing case, scan shift, farthest bank and its failing
-case, lookup rate at 16 entries, the hand-off views and their checks).
-`make signoff` failed as a whole because the sign-off run failed.
+Commits after r11 address three of the misses and have not been through a
+whole run: the replacement macros stand two M4 tracks off their rows, the
+final stage reads the routed parasitics before the SDC, and the ECO swaps
+gates on short paths to a slower flavour for hold.
 
 ## RTL freeze
 
