@@ -151,14 +151,23 @@ The difference is the port budgets. Each takes its reference pin's arrival
 when the SDC is read, and the final stage read its parasitics after the SDC,
 so it timed the ``req_data`` inputs against a reference that sign-off, which
 reads the parasitics first, does not use. Read in sign-off's order, the same
-routed database starts at TNS -5,989.5 ps instead of -1,920.6 ps. Every stage
-now reads the parasitics before the SDC where it has them (commit after this
-run). On r11's routed database that ECO swapped 678 cells and left three
-endpoints below zero, all inputs with no cell left to swap::
+routed database starts at TNS -5,989.5 ps instead of -1,920.6 ps. The final
+stage now reads the routed parasitics before the SDC (commit 2796836), and
+the ECO then also swaps gates on short paths one flavour slower for hold,
+where every path through the gate keeps 40 ps of setup slack. That final
+stage was tried on r11's routed database in a folder of its own::
 
   eco_routed: wns -44.0 tns -5989.5
   eco: round 4, 3 setup endpoints below 0, 0 cells one flavour faster
   eco: 678 threshold-voltage swaps, SLVT 15.3% of 57356 cells
+  eco: round 0, 37 hold endpoints below 5.0 ps, 26 cells one flavour slower
+  eco: round 2, 17 hold endpoints below 5.0 ps, 0 cells one flavour slower
+  eco: 45 threshold-voltage swaps for hold
+
+``signoff run --only slack,electrical`` on that database then read setup
+-1.9 ps at SS at one endpoint (``req_data[18]`` into a wait flag) and hold
++0.09 ps at worst, every other slack item passing, with the same six slew
+pins. It has not been through a whole run, a GDS or the other checks.
 
 Clock tree
 ----------
@@ -231,3 +240,19 @@ the farthest-bank report and its failing case, the lookup rate at 16
 entries and its failing cases, and the hand-off views with their checks.
 The farthest bank, bank 2, has T +520.8 ps, O +415.5 ps and the U loop
 +225.6 ps at SS on the sign-off parasitics.
+
+Open after this run
+-------------------
+
+- The four router violations. The replacement macros' gap is in the
+  floorplan (commit bd645ff) but not yet routed.
+- Setup on the ``req_data`` wait-flag inputs and hold on the crossing reads.
+  The final stage of commit 2796836 left -1.9 ps of setup at one input on
+  r11's routed database, and met hold; it has not been through a whole run.
+- Six pins over the slew limit at SS, on ``BUFx2`` drivers of long nets and
+  on the ``scan_en`` branch to one clock gate. Placement's slew margin was
+  dropped (above), and a repair in the ECO needs the router's whole-die pass.
+- Clock-pin slew at three pins of one request entry's leaf (75.5 ps at TT)
+  and the port skew of ``clk_core`` at SS (64.0 ps against 62.5 ps).
+- Not measured in this run: which clock leaf the three slow pins share, and
+  the estimate that the clock stage gave them.

@@ -84,7 +84,9 @@ times summed).
 Commits after r11 address three of the misses and have not been through a
 whole run: the replacement macros stand two M4 tracks off their rows, the
 final stage reads the routed parasitics before the SDC, and the ECO swaps
-gates on short paths to a slower flavour for hold.
+gates on short paths to a slower flavour for hold. That final stage, tried
+on r11's routed database, left setup -1.9 ps at one input and met hold in
+`signoff run --only slack`.
 
 ## RTL freeze
 
