@@ -708,7 +708,9 @@ from the issue register in the middle of the band.
 
 T cannot share a cycle with A. The two together would need 105 + 795 + 245 +
 55 + 38 + 30 = 1,268 ps, more than the period. As whole stages both leave room,
-and the farthest bank is reported with its slack in every run record.
+and the farthest bank is reported with its slack in every run record. On run
+r11's sign-off parasitics the farthest bank, bank 2, has T +520.8 ps, O +415.5
+ps and the U loop +225.6 ps at SS (``make farthest-bank``).
 
 Other ports have the same structure. The inside share left to the block is
 the period less the outside budget, 38 ps uncertainty and the 30 ps clock
