@@ -135,7 +135,7 @@ foreach bank {0 1 2 3} {
 }
 
 # replacement macros
-# Each stands against its bank over the back-to-back joint in the middle of the bank. Bank 3's goes to the
+# Each stands beside its bank over the back-to-back joint in the middle of the bank. Bank 3's goes to the
 # west end of its bank instead, because the lowered row leaves too little height above bank 1's.
 # A replacement macro's first read-data pin lies 48 nm from its edge on the row side, and M4 keeps 72 nm
 # from the tag macro's wide obstruction, so with the macros abutted in run r10 the router left one spacing
