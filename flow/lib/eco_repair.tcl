@@ -43,9 +43,7 @@ proc swap_setup_paths {rounds slvt_max} {
     set round_swaps 0
     foreach name [lsort -unique $names] {
       set cell [get_cells $name]
-      set master [get_property [get_property $cell liberty_cell] name]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} $master]} continue
-      set faster [faster_flavour $master]
+      set faster [gate_flavour $cell faster]
       if {$faster eq ""} continue
       if {[string match *_SL $faster]} {
         if {$slvt + 1 > $slvt_max * $total} continue
@@ -97,6 +95,15 @@ proc slower_flavour {master} {
   return ""
 }
 
+# a gate's next flavour, faster or slower; sequential cells and delay cells keep theirs
+proc gate_flavour {cell direction} {
+  set master [get_property [get_property $cell liberty_cell] name]
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} $master]} {
+    return ""
+  }
+  return [${direction}_flavour $master]
+}
+
 # Hold by threshold-voltage swaps: gates on every short path move one flavour slower per round, where the
 # setup slack of every path through the gate covers setup_cost. Like the setup swaps, they move no wire.
 proc swap_hold_paths {rounds margin setup_cost} {
@@ -124,9 +131,7 @@ proc swap_hold_paths {rounds margin setup_cost} {
     set round_swaps 0
     foreach name [lsort -unique $names] {
       set cell [get_cells $name]
-      set master [get_property [get_property $cell liberty_cell] name]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} $master]} continue
-      set slower [slower_flavour $master]
+      set slower [gate_flavour $cell slower]
       if {$slower eq ""} continue
       replace_cell $cell $slower
       incr round_swaps
