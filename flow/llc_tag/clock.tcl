@@ -146,6 +146,9 @@ proc sink_groups {sinks span} {
   return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [sink_groups [lrange $sorted $half end] $span]]
 }
 
+# A pin's slew property is not brought up to date by itself: in run r11 it still read the values from before
+# the macros joined their leaves, so a leaf with two macros stayed whole at 75 ps after routing.
+sta::find_delays
 set slow_nets {}
 foreach net [$block_db getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -187,6 +190,7 @@ estimate_parasitics -placement
 # is delayed at its driver's clock input to a common target, so that the leaves meet within about one buffer
 # delay, and so is every macro's clock pin. Leaves later than the target stay as they are.
 set leaves [dict create]
+set leaf_clocks [dict create]
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [regexp {^ICG} [$master getName]]} continue
@@ -195,12 +199,28 @@ foreach inst [$block_db getInsts] {
   foreach iterm [[$clock getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       dict lappend leaves $iterm [sta::find_pin "[$inst getName]/CLK"]
+      dict lappend leaf_clocks $iterm $clock
     }
   }
 }
+# A driver whose net also feeds clock buffers, gates or macros would pass a delay at its input on to all of
+# them: in run r11 two delay buffers ahead of one such driver, for the one register on its net, put a leaf of
+# output registers 57 ps after the others. The delay of such a net's registers goes at each register's pin.
 set branches {}
 dict for {driver sinks} $leaves {
   set inst [$driver getInst]
+  set loads 0
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > [llength $sinks]} {
+    foreach clock [dict get $leaf_clocks $driver] sink $sinks {
+      lappend branches [list $clock [list $sink] leaf]
+    }
+    continue
+  }
   set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
   lappend branches [list [$inst findITerm $input] $sinks leaf]
 }

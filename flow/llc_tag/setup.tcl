@@ -120,8 +120,10 @@ set eco(hold_margin) 5
 set eco(hold_swap_setup) 40
 # The router has no incremental mode. On run r10's routed database, 580 new cells (573 for hold, 7 for
 # slew) changed 917 nets, and the router's first iteration then took 44 minutes on 8 threads over the whole
-# die and left 7,307 violations. Repairs that add cells therefore stay off, and hold and slew are left to
-# the repairs before routing.
+# die and left 7,307 violations. On run r11's routed database, slew repair alone (4 buffers, 7 nets changed)
+# fared no better: the first iteration again covered the whole die and had 2,486 violations at 30% after 24
+# minutes on 4 threads. Repairs that add cells therefore stay off, and hold and slew are left to the repairs
+# before routing.
 set eco(hold_rounds) 0
 set eco(slew_repair) 0
 
