@@ -12,6 +12,10 @@ read_sdc_strict $::env(FLOW_SDC)
 source $::env(FLOW_DIR)/lib/scan_reorder.tcl
 estimate_parasitics -placement
 
+# Slew with a margin on the placement estimate, where a repeater costs no reroute. Routed wires run slower
+# than the global route's estimate on some long nets (run r11: six pins 4 to 6% over at sign-off that had
+# passed at global route), and global route's own repair with a margin reroutes after every repeater.
+repair_design -slew_margin $cts(slew_margin)
 repair_timing -setup -repair_tns 100
 
 # The kit's hold buffers give about two and a half times the delay of a BUFx2 at the fast corner for 1.4 times

@@ -93,6 +93,10 @@ set cts(macro_leaf_reach) 30.0
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(delay_step) 20.0
 set cts(balance_quantile) 0.5
+# slew margin (%) of the repair after the tree. On r12's placed database, 10% repaired 92 nets with 178
+# buffers here, and global route then found 5 nets over the limit against 35, with setup -19.7 ps against
+# -40.2 ps and 2 congested edges against 8.
+set cts(slew_margin) 10
 # The estimate is made at SS with M5 wire. In run r10 one leaf estimated at 56.9 ps read 111.6 ps at TT
 # once routed, and others up to 1.5 times their estimate, so leaves are split from 40 ps on.
 set cts(leaf_slew) 40.0
