@@ -136,6 +136,17 @@ them.
      - 9,642 final (34,922 with macros)
      - `r11_hold_at_route`_
 
+   * - r12 clock leaves and slew margin
+     - cef5db4
+     - detailed route, third iteration; stopped by a machine shutdown
+     - -40.2 (global route)
+     - -4,020 (global route)
+     - +5.05 at global route
+     - 8 congested edges left
+     - 2,180 after the third iteration (router)
+     - not read
+     - `r12_clock_leaves`_
+
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
@@ -147,3 +158,4 @@ them.
 .. _r09_hold_cells: r09_hold_cells.rst
 .. _r10_router_load: r10_router_load.rst
 .. _r11_hold_at_route: r11_hold_at_route.rst
+.. _r12_clock_leaves: r12_clock_leaves.rst
