@@ -147,6 +147,17 @@ them.
      - not read
      - `r12_clock_leaves`_
 
+   * - r13 timing-driven placement
+     - d35d837
+     - GDS; whole sign-off run from an empty build folder
+     - +0.5 (sign-off, extracted)
+     - 0 (sign-off)
+     - +3.6 at SS, -4.1 at FF (sign-off, extracted)
+     - no congested edge
+     - 0 (router); DRC and LVS pass
+     - 9,612 final
+     - `r13_placement_timing`_
+
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
@@ -159,3 +170,4 @@ them.
 .. _r10_router_load: r10_router_load.rst
 .. _r11_hold_at_route: r11_hold_at_route.rst
 .. _r12_clock_leaves: r12_clock_leaves.rst
+.. _r13_placement_timing: r13_placement_timing.rst

@@ -10,83 +10,67 @@ most one data-array command. The specification is in `doc/`.
 
 ![routed layout](doc/images/llc_tag_routed.png)
 
-Routed layout of run r11, M4 to M7 only: tag macros in two rows at the south
+Routed layout of run r13, M4 to M7 only: tag macros in two rows at the south
 and north edges with their pin channels between pairs, replacement macros
 in the band between the rows, the keep-out at the northeast corner.
 
 ## Targets
 
-Figures from run r11 (`runs/r11_hold_at_route.rst`): one `make signoff` from
-an empty build folder, every stage on inputs identical to commit c823b7f,
-with `signoff` 1.6d. Bench, coverage and mutant figures are from the same
-run. Rows that name another run say so. Later commits change the flow (the
-replacement macros' gap, the ECO's parasitics order and hold swaps), and
-have not been through a whole run.
+Figures from run r13 (`runs/r13_placement_timing.rst`): one `make signoff`
+from an empty build folder, every stage on inputs identical to commit
+d35d837, with `signoff` 1.6d. Rows that name another run say so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r11 bench `+test=workload` |
-| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | r11 `make rate-depth16` (`scripts/rate_depth.sh 16`) |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r11 bench `+test=latency` |
-| bench runs on the RTL | all pass | 16 of 16 items | r11 sign-off run, bench |
-| bench on the synthesized and final netlists | all pass | 48 of 48 runs on each (12 bench runs from 4 starts) | r11 sign-off run, gatesim |
-| final netlist equal to the synthesized one and to the RTL | proved | equiv: 11,824 registers, 133 outputs, 2,524 macro inputs; rtl: 11,783 registers, 133 outputs, 2,524 macro inputs | r11 sign-off run, equiv and rtl |
-| coverage, lines and branches | at least 90% | 100%, 100% | r11 sign-off run |
-| mutants caught, all and control | at least 85% and 70% | default draw 29 of 30, 19 of 20 (r11); seed 3: 30 of 30, 20 of 20 (commit c823b7f); seeds 2 and 4: 26 and 29 of 30 (commit 327459f) | `signoff run --only mutants [--seed N]` |
-| no unknown control output after reset | none | none over 608 cycles, RTL and final netlist | r11 `make four-state`, `make four-state-netlist` |
-| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r11 final netlist |
-| starting utilization | 53% | 53.01% | `check_floorplan` (CI) |
-| aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI) |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r13 sign-off run, bench `+test=workload` |
+| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | r13 `make rate-depth16` (`scripts/rate_depth.sh 16`) |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r13 sign-off run, bench `+test=latency` |
+| bench runs on the RTL | all pass | 16 of 16 items | r13 sign-off run, bench |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | r13 sign-off run, gatesim |
+| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6 items, rtl 6 of 6 items | r13 sign-off run |
+| coverage, lines and branches | at least 90% | 3 of 3 items passed | r13 sign-off run |
+| mutants caught, all and control | at least 85% and 70% | 2 of 2 items passed (default draw); seed 3: 30 of 30, 20 of 20 (commit c823b7f); seeds 2 and 4: 26 and 29 of 30 (commit 327459f) | r13 sign-off run; `signoff run --only mutants --seed N` |
+| no unknown control output after reset | none | none over 608 cycles, RTL and final netlist | r13 `make four-state`, `make four-state-netlist` |
+| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r13 final netlist |
+| starting utilization | 53% | 53.01% | `check_floorplan` (CI, r13) |
+| aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI, r13) |
 | pin order and sides | as documented | 399 pins on their edges and in order | `make check-pins` (CI) |
-| SLVT share of cells | at most 35% | 15.3% of 57,356 cells | r11 `make vt-share-routed` |
-| cells | about 48,000 | 45,266 synthesized (size check); 57,356 after the ECO | r11 |
-| setup at SS with OCV | met | -9.9 ps, 49 of 26,200 endpoints (`req_data` into the wait flags) | r11 sign-off run, slack |
-| hold at SS, TT and FF | met | -5.4 ps at SS (1 endpoint), +0.6 ps at TT, -5.1 ps at FF (19 endpoints) | r11 sign-off run, slack |
-| slew | within limits | 6 pins over at SS, worst 339.8 ps against 320 ps; 1 at TT and FF | r11 sign-off run, electrical |
-| clock-pin slew at TT | at most 60 ps | 75.5 ps at 3 of 11,824 pins | r11 sign-off run, clocks |
-| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 64.0 ps at SS (2 registers over), 42.7 at TT, 33.9 at FF; `clk_cfg` 5.2 ps | r11 sign-off run, clocks |
-| clock insertion at SS | `clk_cfg` at `clk_core`'s | `clk_core` 377 to 569 ps, `clk_cfg` 467 to 537 ps | r11 final database |
-| farthest-bank paths (T, O, U loop) | met | bank 2: T +520.8, O +415.5, U loop +225.6 ps at SS | r11 `make farthest-bank` on the sign-off parasitics |
-| static IR drop per rail | at most 3% | 0.97% on VDD, 0.92% on VSS | r11 sign-off run, ir |
-| power at the workload | estimate | 117.5 mW at SS | r11 sign-off run, power |
-| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r11 sign-off routing check |
-| detailed route | clean | 4 violations (M4, first read-data pin of each replacement macro) | r11 router |
-| DRC | clean | pass (258 rules) | r11 sign-off run |
-| LVS | clean | pass: no shorts, no opens, every database wire in the GDS | r11 sign-off run |
+| SLVT share of cells | at most 35% | 8.4% of 57,933 cells | r13 `make vt-share-routed` |
+| cells | about 48,000 | 49,319 synthesized; 57,933 after the ECO | r13 |
+| setup at SS with OCV | met | +0.5 ps (`vic_data[0]` into a wait flag) | r13 sign-off run, slack |
+| hold at SS, TT and FF | met | +3.6 ps at SS, +2.1 ps at TT, -4.1 ps at FF (4 of 26,198 endpoints, `req_data` into request entries) | r13 sign-off run, slack |
+| slew | within limits | 25 pins over at SS, worst 343.3 ps against 320 ps; 22 at TT, 23 at FF | r13 sign-off run, electrical |
+| clock-pin slew at TT | at most 60 ps | 49.0 ps, no pin over | r13 sign-off run, clocks |
+| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 54.5 ps at SS, 40.7 at TT, 32.9 at FF; `clk_cfg` 6.7 ps | r13 sign-off run, clocks |
+| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 478 ps, `clk_cfg` 509 ps | r13 sign-off run, clocks |
+| farthest-bank paths (T, O, U loop) | met | bank 2 passes at SS (figures not copied from this run); r11: T +520.8, O +415.5, U loop +225.6 ps | r13 `make farthest-bank` on the sign-off parasitics |
+| static IR drop per rail | at most 3% | 0.94% on VDD, 0.92% on VSS | r13 sign-off run, ir |
+| power at the workload | estimate | 116.9 mW at SS | r13 sign-off run, power |
+| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r13 sign-off routing check |
+| detailed route | clean | 0 violations after 7 iterations (2 h 2 min on 14 threads) | r13 router |
+| DRC | clean | pass | r13 sign-off run |
+| LVS | clean | pass | r13 sign-off run |
 
 ## Status
 
-Not signed off. Run r11 gave `SIGNOFF FAIL` with 17 checks passed. Its
-failed checks (gatesim, equiv, rtl, power, ir, drc, lvs) failed only
-because `signoff/pending` still held r10's rows for them, which the command
-requires to be removed once the check passes; every other item of those
-checks passed. The misses are four:
+Not signed off. Run r13 gave `SIGNOFF FAIL` with 24 checks passed. Two of
+its failed checks (routing and clocks) failed only because
+`signoff/pending` still held r11's rows for them, which the command requires
+to be removed once the check passes; those rows are removed. Two misses
+remain, each in `signoff/pending` with its figure:
 
-- slack: setup -9.9 ps at SS on 49 `req_data` paths into the request
-  queue's wait flags, which the final stage did not see because it read the
-  parasitics after the SDC; hold -5.4 ps at SS at one input and -5.1 ps at
-  FF on 19 counter reads that cross from `clk_core` to `clk_cfg`.
-- clocks: three register clock pins at 75.5 ps at TT against 60 ps, and the
-  port skew of `clk_core` at SS 1.5 ps over its limit at two registers.
-- electrical: six pins over the 320 ps slew limit at SS (worst 339.8 ps),
-  and the test enable of one clock gate at TT and FF.
-- routing: the router's four M4 spacing violations at the first read-data
-  pin of each replacement macro, which abuts its tag row.
+- slack: hold at FF -4.1 ps at 4 of 26,198 endpoints (`req_data` into
+  request entries' `data_q`), in both modes. Setup is met at every corner.
+- electrical: 25 pins over the 320 ps slew limit at SS, worst 343.3 ps.
 
-Each stands in `signoff/pending` with its figure. Against r10, the two
-faults that r10 found are mended (the final netlist is equivalent and passes
-the gate-level bench, and the routing and DRC checks pass on the router's
-patches), hold at FF went from -48.7 ps over 214 endpoints to -5.1 ps over
-19, and slew from 22 pins to 6. All own checks of `make signoff` passed on
-r11. The flow from an empty build folder to GDS took 3 h 59 min (stage
-times summed).
-
-Commits after r11 address three of the misses and have not been through a
-whole run: the replacement macros stand two M4 tracks off their rows, the
-final stage reads the routed parasitics before the SDC, and the ECO swaps
-gates on short paths to a slower flavour for hold. That final stage, tried
-on r11's routed database, left setup -1.9 ps at one input and met hold in
-`signoff run --only slack`.
+Against r11, the router finished clean (0 violations against 4) in 2 h 2
+min, global routing ended with no congested edge, and the clock-pin slew,
+port skew, setup, routing, DRC and LVS items now pass. Slew got worse (25
+pins against 6), and it is the next work. All 13 own checks of
+`make signoff` passed on r13. The flow from an empty build folder to GDS
+took 2 h 57 min of stage time (`build/llc_tag/reports/runtime.txt`), and
+the sign-off run 15 min. Release 1.0 is not marked, since the block is not
+signed off.
 
 ## RTL freeze
 
