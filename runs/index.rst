@@ -153,7 +153,7 @@ them.
      - +0.5 (sign-off, extracted)
      - 0 (sign-off)
      - +3.6 at SS, -4.1 at FF (sign-off, extracted)
-     - no congested edge
+     - no congestion report written
      - 0 (router); DRC and LVS pass
      - 9,612 final
      - `r13_placement_timing`_

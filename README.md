@@ -64,8 +64,8 @@ remain, each in `signoff/pending` with its figure:
 - electrical: 25 pins over the 320 ps slew limit at SS, worst 343.3 ps.
 
 Against r11, the router finished clean (0 violations against 4) in 2 h 2
-min, global routing ended with no congested edge, and the clock-pin slew,
-port skew, setup, routing, DRC and LVS items now pass. Slew got worse (25
+min, global routing wrote no congestion report (r11 left one congested
+edge), and the clock-pin slew, port skew and setup items now pass. Slew got worse (25
 pins against 6), and it is the next work. All 13 own checks of
 `make signoff` passed on r13. The flow from an empty build folder to GDS
 took 2 h 57 min of stage time (`build/llc_tag/reports/runtime.txt`), and
