@@ -108,6 +108,7 @@ proc gate_flavour {cell direction} {
 # setup slack of every path through the gate covers setup_cost. Like the setup swaps, they move no wire.
 proc swap_hold_paths {rounds margin setup_cost} {
   set swapped 0
+  set originals [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     # The paths' pins are all taken before any slack is asked for, since a slack query may update the
     # timing and free the paths (OpenROAD crashed on the next path's points).
@@ -133,6 +134,9 @@ proc swap_hold_paths {rounds margin setup_cost} {
       set cell [get_cells $name]
       set slower [gate_flavour $cell slower]
       if {$slower eq ""} continue
+      if {![dict exists $originals $name]} {
+        dict set originals $name [get_property [get_property $cell liberty_cell] name]
+      }
       replace_cell $cell $slower
       incr round_swaps
     }
@@ -141,4 +145,22 @@ proc swap_hold_paths {rounds margin setup_cost} {
     if {!$round_swaps} break
   }
   puts "eco: $swapped threshold-voltage swaps for hold"
+
+  # A slower gate drives its net with a slower edge, so a swap that puts a load pin over the slew limit is undone.
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set undone 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {[dict exists $originals $name]} {
+        replace_cell [get_cells $name] [dict get $originals $name]
+        dict unset originals $name
+        incr undone
+      }
+    }
+  }
+  puts "eco: $undone hold swaps undone for slew"
 }

@@ -15,7 +15,7 @@ report_stage_timing global_route_unrepaired
 # repair on the routed wires
 # The routed clock nets move the leaves by tens of picoseconds from the estimate after the tree, so setup
 # is repaired again here and the cells that moved are routed again.
-repair_design
+repair_design -slew_margin $route(slew_margin)
 repair_timing -setup -repair_tns 100
 
 # The repairs above upsize flops and buffer long nets without regard to hold, which left 254 macro wd_in
@@ -24,7 +24,7 @@ repair_timing -setup -repair_tns 100
 global_route -start_incremental
 unset_dont_use $cts(hold_buffers)
 source $::env(FLOW_DIR)/lib/hold_fix.tcl
-fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $cts(hold_margin) $route(hold_rounds)
+fix_hold_paths $cts(hold_fix_buffer) $cts(hold_fix_setup_cost) $cts(hold_margin) $route(hold_rounds) $route(port_hold_margin)
 set_dont_use $cts(hold_buffers)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute.congestion.rpt -allow_congestion

@@ -111,6 +111,12 @@ set route(min_clock_layer) M4
 set route(max_clock_layer) M7
 set route(adjustment) 0.25
 set route(hold_rounds) 4
+# Routed wires came out slower than global route's estimate on long nets. Run r13's worst slew pin read
+# 318.4 ps here and 343.3 ps at sign-off, against the 320 ps limit, and run r11's were 4 to 6% over.
+set route(slew_margin) 20
+# Paths from input ports have no launch clock that moves with the capture clock's routed delay. In run r13
+# req_data[61] into a request entry read +11.9 ps of hold at FF here and -4.1 ps at sign-off.
+set route(port_hold_margin) 25
 
 # detailed routing
 # The router counts its iterations from 0 and stops after the one numbered here, or earlier once clean.
