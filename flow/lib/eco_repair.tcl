@@ -104,6 +104,25 @@ proc gate_flavour {cell direction} {
   return [${direction}_flavour $master]
 }
 
+# In run r14 the last hold misses at FF were macro write-data pins behind gates that were already of the
+# slowest flavour, so the launching flip-flop takes the swap instead. A slower flip-flop also needs more
+# setup and hold at its own inputs, so each of them must keep setup_cost of setup and twice the margin of hold.
+proc flop_slower_flavour {cell setup_cost margin} {
+  set master [get_property [get_property $cell liberty_cell] name]
+  if {![regexp {^(DFF|SDF)} $master]} {
+    return ""
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[regexp {/CLK$} [get_full_name $pin]]} continue
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {($setup ne "" && $setup <= $setup_cost) || ($hold ne "" && $hold <= 2 * $margin)} {
+      return ""
+    }
+  }
+  return [slower_flavour $master]
+}
+
 # Hold by threshold-voltage swaps: gates on every short path move one flavour slower per round, where the
 # setup slack of every path through the gate covers setup_cost. Like the setup swaps, they move no wire.
 proc swap_hold_paths {rounds margin setup_cost} {
@@ -133,6 +152,9 @@ proc swap_hold_paths {rounds margin setup_cost} {
     foreach name [lsort -unique $names] {
       set cell [get_cells $name]
       set slower [gate_flavour $cell slower]
+      if {$slower eq ""} {
+        set slower [flop_slower_flavour $cell $setup_cost $margin]
+      }
       if {$slower eq ""} continue
       if {![dict exists $originals $name]} {
         dict set originals $name [get_property [get_property $cell liberty_cell] name]
