@@ -6,8 +6,8 @@ concrete cases through it step by step. The faults found, with their fixes,
 are listed below. Every fix is in the plan and, where it shows at the ports,
 in the interface specification. A row stays open until every test or run
 that covers it exists and passes. The bench runs and models named here pass
-as of the README's commit. The sign-off checks are those of run r11, which
-is not signed off.
+as of the README's commit. The sign-off checks are those of run r16, which
+is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ is not signed off.
        target is set at SS. A grid that misses 3% at SS could pass.
      - medium
      - The specification judges the drop at SS.
-     - sign-off ir check: 0.97% on VDD and 0.92% on VSS at SS (run r11)
+     - sign-off ir check: 0.94% on VDD and 0.92% on VSS at SS (run r16)
      - closed
    * - R13
      - The two synchronous clocks were not declared related, so the crossings
@@ -141,7 +141,7 @@ is not signed off.
        unsynchronized.
      - medium
      - The specification declares ``clk_core`` and ``clk_cfg`` related.
-     - sign-off crossings check: 6 of 6 items in both modes (run r11)
+     - sign-off crossings check: 6 of 6 items in both modes (run r16)
      - closed
    * - R14
      - The specification's cell limit of 96,000, with the ratio of 1.5 that
@@ -173,7 +173,7 @@ is not signed off.
        and releases on clock edges. The core reset is registered into
        ``clk_cfg`` before the configuration side uses it.
      - ``+test=reset_core``, ``+test=reset_cfg``, sign-off crossings check
-       (both reset crossings, run r11)
+       (both reset crossings, run r16)
      - closed
    * - R17
      - A steady stream of victims rotating over the four banks keeps the
@@ -193,9 +193,10 @@ is not signed off.
      - The constraints add 20 ps of pin skew to the setup and hold
        uncertainty of crossing paths in both directions, and the chip must keep the pin skew
        within 20 ps (Integration notes, section Clocks).
-     - sign-off timing of both modes. Run r11 misses hold on 19 counter
-       reads from ``clk_core`` into ``u_cfg.r_data_q`` by up to 5.1 ps at FF
-     - open
+     - sign-off timing of both modes. In run r16 the counter reads from
+       ``clk_core`` into ``u_cfg.r_data_q`` have +5.4 ps of hold at FF with
+       the 20 ps included
+     - closed
    * - R19
      - The sign-off constraints held ``scan_en`` by case analysis in both
        modes, at 0 in functional operation and at 1 in shift. Its fan-out to
@@ -208,8 +209,10 @@ is not signed off.
        multiplexers, are timed at 100 MHz.
      - sign-off sdc, constrained and slack checks in shift mode. On run r08's
        database, whose route was incomplete, the worst ``scan_en`` endpoint
-       had +4.24 ns setup at SS and +3.4 ps hold at FF
-     - open
+       had +4.24 ns setup at SS and +3.4 ps hold at FF. In run r16 every
+       shift-mode endpoint passes, worst setup +1.199 ns at SS and worst
+       hold +5.1 ps at FF
+     - closed
    * - R20
      - The plan said that via stacks join M6 to M8, but M6 and M8 both run east
        to west and never cross, and the flow draws M7 straps to join them. The
@@ -220,8 +223,8 @@ is not signed off.
        the drop over 3%, and thinning M6 and M7 would halve the margin for
        tracks that signals hardly use.
      - Plan of llc_tag, section Layers and power grid; sign-off ir and grid
-       checks
-     - open
+       checks (run r16: 0.94% and 0.92%, grid 7 of 7 items)
+     - closed
    * - R21
      - The path of ``check_floorplan`` that finds a routed wire inside the
        northeast keep-out had never been seen to fail, so a fault in it

@@ -55,7 +55,11 @@ netlist is simulated by the gate-level bench of the sign-off run.
 
 The Liberty models are written without the 5% on-chip variation derates and
 the clock uncertainty of the block's constraints, so the chip must apply its
-own. Against the derated figures they are optimistic by up to 52 ps on setup,
+own. They are written from the functional constraints, which give every
+input, the clock pins included, a ``BUFx2_ASAP7_75t_R`` as its driving cell,
+so each arc includes that cell's delay into the clock pin. A chip that times
+its own clock driver into the pins must take that delay out of the model's
+arcs, or it is counted twice. Against the derated figures they are optimistic by up to 52 ps on setup,
 36 ps on hold and 55 ps on clock-to-output at SS (run r08's database). Each
 output has one clock-to-output arc, the late one, so hold at the block's
 outputs cannot be timed from the model. The netlist holds fillers, decaps and
@@ -91,19 +95,19 @@ hold no more than about 200 ps of insertion delay (0.05 x 200 ps on each side,
 
 Inside the block the ``clk_cfg`` tree is delayed to the insertion delay of the
 ``clk_core`` tree, so the two pins see about the same insertion delay. The
-Liberty model gives both. On run r11's extracted layout:
+Liberty model gives both. On run r16's extracted layout:
 
 =============  ===================  ===================
 clock          insertion at SS      insertion at FF
 =============  ===================  ===================
-``clk_core``   377 to 569 ps        225 to 333 ps
-``clk_cfg``    467 to 537 ps        270 to 310 ps
+``clk_core``   403 to 574 ps        235 to 333 ps
+``clk_cfg``    472 to 546 ps        272 to 316 ps
 =============  ===================  ===================
 
 The port budgets assume that the registers at the ports see little skew.
-In run r11 the spread of ``clk_core`` at its 6,868 port registers was
-64.0 ps at SS, 42.7 ps at TT and 33.9 ps at FF, and that of ``clk_cfg`` at
-its 148 port registers at most 5.2 ps.
+In run r16 the spread of ``clk_core`` at its 6,870 port registers was
+56.1 ps at SS, 42.1 ps at TT and 33.9 ps at FF, and that of ``clk_cfg`` at
+its 148 port registers at most 6.4 ps.
 
 Resets
 ------
@@ -170,8 +174,8 @@ these pins.
 
 The static IR drop inside the block is at most 3% of the supply on each rail
 at SS, 18.9 mV at 0.63 V, at the workload's power. The block takes the whole
-3% as the specification gives it. Run r11 measured 0.97% (6.11 mV) on
-``VDD`` and 0.92% (5.79 mV) on ``VSS`` at 117.5 mW, which leaves the chip
+3% as the specification gives it. Run r16 measured 0.94% (5.92 mV) on
+``VDD`` and 0.92% (5.77 mV) on ``VSS`` at 116.9 mW, which leaves the chip
 about 2% of each rail. It is measured with the block fed over its
 M9 supply pins, which run the whole height of the block. The chip's own drop,
 from the supply down to those pins, adds to it and must be budgeted at the
@@ -202,13 +206,13 @@ item                            power              basis
 16 tag macros (256x128)         48 mW              3 mW each, assumed
 4 replacement macros (256x64)   8 mW               2 mW each, assumed
 macros together                 56 mW (89 mA)      at 0.63 V
-whole block at the workload     117.5 mW           sign-off power analysis at
+whole block at the workload     116.9 mW           sign-off power analysis at
                                                    SS with the workload run's
-                                                   activity (run r11)
+                                                   activity (run r16)
 of which macros                 102.7 mW           the assumed figures added
                                                    to the macro models' own
-of which clock tree             4.8 mW
-of which other cells            10.0 mW            registers 5.0, logic 5.0
+of which clock tree             5.0 mW
+of which other cells            9.2 mW             registers 4.9, logic 4.3
 ==============================  =================  ==========================
 
 The macro rows draw about 2.1 W/mm2, the highest density in the block, and the

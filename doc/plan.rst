@@ -709,8 +709,8 @@ from the issue register in the middle of the band.
 T cannot share a cycle with A. The two together would need 105 + 795 + 245 +
 55 + 38 + 30 = 1,268 ps, more than the period. As whole stages both leave room,
 and the farthest bank is reported with its slack in every run record. On run
-r11's sign-off parasitics the farthest bank, bank 2, has T +520.8 ps, O +415.5
-ps and the U loop +225.6 ps at SS (``make farthest-bank``).
+r16's sign-off parasitics the farthest bank, bank 2, has T +531.2 ps, O +423.6
+ps and the U loop +223.7 ps at SS (``make farthest-bank``).
 
 Other ports have the same structure. The inside share left to the block is
 the period less the outside budget, 38 ps uncertainty and the 30 ps clock
@@ -764,6 +764,20 @@ whose setup slack is small, so ``repair_timing`` cannot always buffer the
 pin's net (RSZ-0064). For such pins the clock stage walks the hold path back
 to the last pin whose setup slack covers the delay and puts ``HB4xp67`` cells
 there.
+
+Global route repairs hold again on its own wires, to 10 ps at FF. Paths from
+the input ports are held to 25 ps instead. Their launch is the port's input
+delay, which does not move with the tree, while their capture registers take
+every change that detailed routing makes to the clock wires. In run r13 a
+request input read +11.9 ps at global route and -4.1 ps at sign-off. The delay
+cell of a port path goes on the port's own net, ahead of its input buffer,
+where one cell delays every entry that the bit fans out to. Bits that also feed
+the set compare at enqueue have too little setup slack there, and their cells
+go at the register's data pin.
+
+Slew is repaired at global route with a 20% margin on the 320 ps limit.
+Detailed routing made long nets up to 8% slower than the global route's
+estimate in run r13 (318.4 ps against 343.3 ps on the worst pin).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -158,6 +158,39 @@ them.
      - 9,612 final
      - `r13_placement_timing`_
 
+   * - r14 slew margin and port hold at global route
+     - 7fcdb3e
+     - GDS; whole sign-off run from an empty build folder
+     - +1.6 (sign-off, extracted)
+     - 0 (sign-off)
+     - +13.0 at SS, -0.3 at FF (sign-off, extracted)
+     - no congestion report written
+     - 0 (router); DRC and LVS pass
+     - 9,609 final
+     - `r14_port_hold_slew`_
+
+   * - r15 flip-flop hold swaps in the ECO
+     - 090755f
+     - GDS; final stage and sign-off run again on r14's routed database
+     - +1.6 (sign-off, extracted)
+     - 0 (sign-off)
+     - +13.0 at SS, +5.1 at FF (sign-off, extracted)
+     - as r14
+     - 0 (router); DRC and LVS pass
+     - 9,609 final
+     - `r15_eco_flop_swap`_
+
+   * - r16 sign-off
+     - fd168d2
+     - GDS; whole sign-off run from an empty build folder, SIGNOFF PASS
+     - +1.6 (sign-off, extracted)
+     - 0 (sign-off)
+     - +13.0 at SS, +5.1 at FF (sign-off, extracted)
+     - no congestion report written
+     - 0 (router); DRC and LVS pass
+     - 9,609 final
+     - `r16_signoff`_
+
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
@@ -171,3 +204,6 @@ them.
 .. _r11_hold_at_route: r11_hold_at_route.rst
 .. _r12_clock_leaves: r12_clock_leaves.rst
 .. _r13_placement_timing: r13_placement_timing.rst
+.. _r14_port_hold_slew: r14_port_hold_slew.rst
+.. _r15_eco_flop_swap: r15_eco_flop_swap.rst
+.. _r16_signoff: r16_signoff.rst

@@ -10,67 +10,74 @@ most one data-array command. The specification is in `doc/`.
 
 ![routed layout](doc/images/llc_tag_routed.png)
 
-Routed layout of run r13, M4 to M7 only: tag macros in two rows at the south
+Routed layout of run r16, M4 to M7 only: tag macros in two rows at the south
 and north edges with their pin channels between pairs, replacement macros
 in the band between the rows, the keep-out at the northeast corner.
 
 ## Targets
 
-Figures from run r13 (`runs/r13_placement_timing.rst`): one `make signoff`
-from an empty build folder, every stage on inputs identical to commit
-d35d837, with `signoff` 1.6d. Rows that name another run say so.
+Figures from run r16 (`runs/r16_signoff.rst`): one `make signoff` from an
+empty build folder of commit fd168d2, with `signoff` 1.6d. Rows that name
+another run say so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r13 sign-off run, bench `+test=workload` |
-| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | r13 `make rate-depth16` (`scripts/rate_depth.sh 16`) |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r13 sign-off run, bench `+test=latency` |
-| bench runs on the RTL | all pass | 16 of 16 items | r13 sign-off run, bench |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items | r13 sign-off run, gatesim |
-| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6 items, rtl 6 of 6 items | r13 sign-off run |
-| coverage, lines and branches | at least 90% | 3 of 3 items passed | r13 sign-off run |
-| mutants caught, all and control | at least 85% and 70% | 2 of 2 items passed (default draw); seed 3: 30 of 30, 20 of 20 (commit c823b7f); seeds 2 and 4: 26 and 29 of 30 (commit 327459f) | r13 sign-off run; `signoff run --only mutants --seed N` |
-| no unknown control output after reset | none | none over 608 cycles, RTL and final netlist | r13 `make four-state`, `make four-state-netlist` |
-| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r13 final netlist |
-| starting utilization | 53% | 53.01% | `check_floorplan` (CI, r13) |
-| aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI, r13) |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r16 sign-off run, bench `+test=workload` |
+| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | r16 `make rate-depth16` (`scripts/rate_depth.sh 16`) |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r16 sign-off run, bench `+test=latency` |
+| bench runs on the RTL | all pass | 16 of 16 items | r16 sign-off run, bench |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | r16 sign-off run, gatesim |
+| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6 items, rtl 6 of 6 items | r16 sign-off run |
+| coverage, lines and branches | at least 90% | 100% and 100% | r16 sign-off run |
+| mutants caught, all and control | at least 85% and 70% | 29 of 30 and 19 of 20 (default draw); seed 3: 30 of 30, 20 of 20 (commit c823b7f); seeds 2 and 4: 26 and 29 of 30 (commit 327459f) | r16 sign-off run; `signoff run --only mutants --seed N` |
+| no unknown control output after reset | none | none over 608 cycles, RTL and final netlist | r16 `make four-state`, `make four-state-netlist` |
+| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r16 final netlist |
+| starting utilization | 53% | 53.01% | `check_floorplan` (CI, r16) |
+| aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI, r16) |
 | pin order and sides | as documented | 399 pins on their edges and in order | `make check-pins` (CI) |
-| SLVT share of cells | at most 35% | 8.4% of 57,933 cells | r13 `make vt-share-routed` |
-| cells | about 48,000 | 49,319 synthesized; 57,933 after the ECO | r13 |
-| setup at SS with OCV | met | +0.5 ps (`vic_data[0]` into a wait flag) | r13 sign-off run, slack |
-| hold at SS, TT and FF | met | +3.6 ps at SS, +2.1 ps at TT, -4.1 ps at FF (4 of 26,198 endpoints, `req_data` into request entries) | r13 sign-off run, slack |
-| slew | within limits | 25 pins over at SS, worst 343.3 ps against 320 ps; 22 at TT, 23 at FF | r13 sign-off run, electrical |
-| clock-pin slew at TT | at most 60 ps | 49.0 ps, no pin over | r13 sign-off run, clocks |
-| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 54.5 ps at SS, 40.7 at TT, 32.9 at FF; `clk_cfg` 6.7 ps | r13 sign-off run, clocks |
-| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 478 ps, `clk_cfg` 509 ps | r13 sign-off run, clocks |
-| farthest-bank paths (T, O, U loop) | met | bank 2 passes at SS (figures not copied from this run); r11: T +520.8, O +415.5, U loop +225.6 ps | r13 `make farthest-bank` on the sign-off parasitics |
-| static IR drop per rail | at most 3% | 0.94% on VDD, 0.92% on VSS | r13 sign-off run, ir |
-| power at the workload | estimate | 116.9 mW at SS | r13 sign-off run, power |
-| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r13 sign-off routing check |
-| detailed route | clean | 0 violations after 7 iterations (2 h 2 min on 14 threads) | r13 router |
-| DRC | clean | pass | r13 sign-off run |
-| LVS | clean | pass | r13 sign-off run |
+| SLVT share of cells | at most 35% | 8.5% of 57,858 cells | r16 `make vt-share-routed` |
+| cells | about 48,000 | 49,319 synthesized; 57,858 after the ECO | r16 |
+| setup at SS with OCV | met | +1.6 ps (`vic_data[0]` into a wait flag) | r16 sign-off run, slack |
+| hold at SS, TT and FF | met | +13.0 ps at SS, +11.7 ps at TT, +5.1 ps at FF | r16 sign-off run, slack |
+| slew | within limits | no pin over; worst 311.2 ps at SS against 320 ps | r16 sign-off run, electrical |
+| clock-pin slew at TT | at most 60 ps | 50.5 ps, no pin over | r16 sign-off run, clocks |
+| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 56.1 ps at SS, 42.1 at TT, 33.9 at FF; `clk_cfg` 6.4 ps | r16 sign-off run, clocks |
+| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 479 ps, `clk_cfg` 508 ps | r16 sign-off run, clocks |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +531.2, O +423.6, U loop +223.7 ps at SS | r16 `make farthest-bank` on the sign-off parasitics |
+| static IR drop per rail | at most 3% | 0.94% on VDD, 0.92% on VSS | r16 sign-off run, ir |
+| power at the workload | estimate | 116.9 mW at SS | r16 sign-off run, power |
+| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r16 sign-off routing check |
+| detailed route | clean | 0 violations after 7 iterations (49 min on 14 threads) | r16 router |
+| DRC | clean | pass | r16 sign-off run |
+| LVS | clean | pass | r16 sign-off run |
 
 ## Status
 
-Not signed off. Run r13 gave `SIGNOFF FAIL` with 24 checks passed. Two of
-its failed checks (routing and clocks) failed only because
-`signoff/pending` still held r11's rows for them, which the command requires
-to be removed once the check passes; those rows are removed. Two misses
-remain, each in `signoff/pending` with its figure:
+Signed off. Run r16 gave `SIGNOFF PASS` with every check passed or not
+applicable, and all 13 own checks of `make signoff` passed. Nothing is
+open, so the project has no `signoff/pending`.
 
-- slack: hold at FF -4.1 ps at 4 of 26,198 endpoints (`req_data` into
-  request entries' `data_q`), in both modes. Setup is met at every corner.
-- electrical: 25 pins over the 320 ps slew limit at SS, worst 343.3 ps.
+Release 1.0 is the flow of commit fd168d2, signed by run r16, on which
+`signoff run signoff/llc_tag.toml --release` also gave `SIGNOFF PASS` (29
+passed). The commits after fd168d2 add the run's record, its figures and the
+documents only.
 
-Against r11, the router finished clean (0 violations against 4) in 2 h 2
-min, global routing wrote no congestion report (r11 left one congested
-edge), and the clock-pin slew, port skew and setup items now pass. Slew got worse (25
-pins against 6), and it is the next work. All 13 own checks of
-`make signoff` passed on r13. The flow from an empty build folder to GDS
-took 2 h 57 min of stage time (`build/llc_tag/reports/runtime.txt`), and
-the sign-off run 15 min. Release 1.0 is not marked, since the block is not
-signed off.
+Two changes closed the misses of run r13. Global route now repairs slew
+with a 20% margin and holds paths from input ports to 25 ps, which removed
+every slew violation and the request-input hold misses (run r14). The ECO
+may now slow a launching flip-flop for hold, which took up the last two
+misses at FF, on macro write-data pins behind gates of the slowest flavour
+(run r15). The flow from an empty build folder to GDS took 1 h 17 min of
+stage time (`build/llc_tag/reports/runtime.txt`), 50 min of it in detailed
+routing, and the sign-off run 8 min on 14 cores.
+
+Known weaknesses, none of which fails a check: the clock tree is balanced at
+SS only; the Liberty views are written with the SDC's driving cell on the
+clock pins, so their arcs include that cell's delay (Integration notes,
+section Views); `make signoff` runs the farthest-bank check's failing case
+into the same report folder, so the passing figures above come from
+`make farthest-bank` run again after it; the bench does not check data
+while valid is low, nor `scan_out`.
 
 ## RTL freeze
 
