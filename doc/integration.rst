@@ -57,9 +57,9 @@ The Liberty models are written without the 5% on-chip variation derates and
 the clock uncertainty of the block's constraints, so the chip must apply its
 own. They are written from the functional constraints, which give every
 input, the clock pins included, a ``BUFx2_ASAP7_75t_R`` as its driving cell,
-so each arc includes that cell's delay into the clock pin. A chip that times
-its own clock driver into the pins must take that delay out of the model's
-arcs, or it is counted twice. Against the derated figures they are optimistic by up to 52 ps on setup,
+and OpenROAD's model writer counts a clock pin's driving cell into every arc.
+A chip that times its own clock driver into the pins would then count that
+delay twice. How much it moves this block's arcs has not been measured. Against the derated figures they are optimistic by up to 52 ps on setup,
 36 ps on hold and 55 ps on clock-to-output at SS (run r08's database). Each
 output has one clock-to-output arc, the late one, so hold at the block's
 outputs cannot be timed from the model. The netlist holds fillers, decaps and

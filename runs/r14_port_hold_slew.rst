@@ -64,9 +64,10 @@ Detailed route and final stage
   eco: 53 threshold-voltage swaps for hold
   final: wns 1.0 tns 0.0
 
-The router ran for 47 minutes against r13's 2 h 2 min, with the same
+The router ran for 47 minutes against r13's 2 h 2 min, with similar
 counts in its first iterations. The whole flow took 1 h 15 min of stage
-time (the CTS stage ran alone here, beside another build in r13).
+time. The clock stage took 550 s against r13's 1,097 s, which ran beside
+another build.
 
 Sign-off run
 ------------
@@ -94,7 +95,7 @@ cells               57,933                      57,858
 
 All 13 own checks of ``make signoff`` passed.
 
-The two hold misses at FF (-0.28 ps in all 0.53 ps) run from
+The two hold misses at FF (-0.28 ps worst, 0.53 ps in all) run from
 ``gen_bank[2].u_bank.u_word_q[29]`` to ``wd_in[29]`` of bank 2's replacement
 macro, through five gates that are all of the slowest flavour already
 (``INVx1``, ``OR5x1``, two ``OAI21x1`` and ``NAND2x1``, all RVT). The

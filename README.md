@@ -73,8 +73,8 @@ routing, and the sign-off run 8 min on 14 cores.
 
 Known weaknesses, none of which fails a check: the clock tree is balanced at
 SS only; the Liberty views are written with the SDC's driving cell on the
-clock pins, so their arcs include that cell's delay (Integration notes,
-section Views); `make signoff` runs the farthest-bank check's failing case
+clock pins, which the model writer counts into the arcs, by an amount not
+measured here (Integration notes, section Views); `make signoff` runs the farthest-bank check's failing case
 into the same report folder, so the passing figures above come from
 `make farthest-bank` run again after it; the bench does not check data
 while valid is low, nor `scan_out`.
