@@ -25,15 +25,17 @@ gds         9 s
 ==========  ========  ==========================================
 
 Synthesis, floorplan and the power grid took 130 s together, and the whole
-flow 1 h 17 min. Every stage's log lines and counts equal those of runs
-r14 and r15, which ran the same inputs at the same thread counts: the
-router's counts (20,438, 2,684, 1,550, 28, 4, 4, 0), and the ECO's 131
-setup swaps, 87 hold swaps and no added cell::
+flow 1 h 17 min. The figures compared with runs r14 and r15, which ran the
+same inputs at the same thread counts, are equal: the stage slacks above,
+global route's 33 slew violations, 49 buffers and 529 delay cells, the
+router's counts (20,438, 2,684, 1,550, 28, 4, 4, 0), and the ECO's 131 setup
+swaps, 87 hold swaps and no added cell::
+
+  [INFO DRT-0267] cpu time = 09:05:08, elapsed time = 00:48:52, memory = 20536.75 (MB), peak = 25387.54 (MB)
 
   eco: round 0, 43 hold endpoints below 5.0 ps, 85 cells one flavour slower
   eco: round 1, 1 hold endpoints below 5.0 ps, 2 cells one flavour slower
   eco: round 2, 0 hold endpoints below 5.0 ps, 0 cells one flavour slower
-  [INFO DRT-0267] cpu time = 09:05:08, elapsed time = 00:48:52, memory = 20536.75 (MB), peak = 25387.54 (MB)
   eco: 0 cells added or resized, 0 nets changed
   final: wns 1.0 tns 0.0
 
