@@ -708,9 +708,39 @@ from the issue register in the middle of the band.
 
 T cannot share a cycle with A. The two together would need 105 + 795 + 245 +
 55 + 38 + 30 = 1,268 ps, more than the period. As whole stages both leave room,
-and the farthest bank is reported with its slack in every run record. On run
-r16's sign-off parasitics the farthest bank, bank 2, has T +531.2 ps, O +423.6
-ps and the U loop +223.7 ps at SS (``make farthest-bank``).
+and the farthest bank is reported with its slack in every run record.
+
+``make farthest-bank`` times T, O and the U loop of every bank at SS on the
+final database, with the parasitics that the sign-off run extracted, and fails
+when a stage of the farthest bank has negative slack. It is set up as the
+sign-off timer is. The parasitics are read before the functional constraints,
+because ``at_mean_arrival`` picks the register that anchors the port budgets
+from the clock arrivals at the time the constraints are read, and they are
+read again after them. Clocks are propagated, with the 5% derates of the
+constraints and clock reconvergence pessimism removal. The report reads the
+kit's sequential cell views as shipped, whereas sign-off removes the condition
+from the clock gates' CLK to GCLK fall arc. That arc times only the falling
+edge of a gated clock, and no register captures on a falling edge, so the
+difference moves no setup or hold check. The check's case that must fail, with
+every capacitance ten times too large, writes its reports to a folder of its
+own under the checks folder.
+
+On run r16's database and sign-off parasitics the report gives these slacks
+at SS (ps). Bank 2 is the farthest, with the address pins of its farthest
+macro 198.1 um (Manhattan) from the centre of the issue register.
+
+====  ======  ======  ======
+bank  T       O       U loop
+====  ======  ======  ======
+0     +574.1  +446.7  +257.7
+1     +596.7  +491.4  +240.7
+2     +531.2  +423.6  +223.7
+3     +509.1  +574.0  +115.2
+====  ======  ======  ======
+
+The worst setup path of the design at SS, ``vic_data[0]`` into
+``u_vic_queue.gen_entry[7].wait_req_q[29]``, has +1.6 ps in the report, as in
+the sign-off run.
 
 Other ports have the same structure. The inside share left to the block is
 the period less the outside budget, 38 ps uncertainty and the 30 ps clock

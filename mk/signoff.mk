@@ -47,21 +47,25 @@ check-floorplan-routed: $(FINAL_ODB)
 vt-share-routed: $(FINAL_ODB)
 	VT_DB=$(abspath $(FINAL_ODB)) openroad -no_init -exit scripts/vt_share.tcl
 
-# slack of the bank stages at SS, on the parasitics that the sign-off run extracted
+# Slack of the bank stages at SS, on the parasitics that the sign-off run extracted. The rules read the
+# database as it stands and leave its build to the flow, which make signoff runs first.
 SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/$(BLOCK)/parasitics/SS.spef
+# $(call farthest_bank,PARASITICS,REPORTS)
 farthest_bank = FINAL_DB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(1)) \
-	FLOW_DIR=$(CURDIR)/flow BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(REPORTS)) \
+	FLOW_DIR=$(CURDIR)/flow BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(2)) \
 	openroad -no_init -exit scripts/farthest_bank.tcl
-farthest-bank: $(FINAL_ODB)
-	$(call farthest_bank,$(SIGNOFF_SPEF))
+farthest-bank: | $(REPORTS)
+	$(call farthest_bank,$(SIGNOFF_SPEF),$(REPORTS))
 
-# the check must fail once every capacitance is ten times too large
+# The check must fail once every capacitance is ten times too large. The case keeps its reports in its own
+# folder, so that the build's reports and the log keep the passing figures.
 FAR_CASE := $(CHECKS_DIR)/farthest_bank_x10
-farthest-bank-fails: $(FINAL_ODB)
+farthest-bank-fails:
 	@mkdir -p $(FAR_CASE)
 	python3 tests/cases/spef_scale.py $(SIGNOFF_SPEF) $(FAR_CASE)/slow_x10.spef 10
-	@if $(call farthest_bank,$(FAR_CASE)/slow_x10.spef) > $(FAR_CASE)/check.log 2>&1; then \
+	@if $(call farthest_bank,$(FAR_CASE)/slow_x10.spef,$(FAR_CASE)) > $(FAR_CASE)/check.log 2>&1; then \
 		echo "farthest_bank passed a layout with ten times the wire capacitance"; exit 1; fi
-	@grep '^farthest_bank:' $(FAR_CASE)/check.log
-	@grep -q '^farthest_bank: FAIL' $(FAR_CASE)/check.log
+	@grep -E '^farthest_bank: (stage|FAIL)' $(FAR_CASE)/check.log | sed 's/^/ten times the capacitance: /'
+	@grep -q '^farthest_bank: stage . of bank [0-9]* has slack' $(FAR_CASE)/check.log
+	@grep -qx 'farthest_bank: FAIL' $(FAR_CASE)/check.log
 	@echo "farthest_bank failed on the bad case, as it must"
