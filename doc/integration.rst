@@ -48,22 +48,82 @@ back on the kit's technology LEF, and its size, the edge and layer of every
 signal pin and the supply pins on M9 are compared with the floorplan, with no
 pin or obstruction in the northeast keep-out on M1 to M7. Each Liberty model
 is read by OpenSTA in a wrapper, and its setup, hold and clock-to-output
-figures at 22 ports on the four edges must agree within 5 ps with the same
-figures timed on the final database at that corner. The SDC of each mode is
-read by OpenSTA against the final netlist, and any warning fails. The final
-netlist is simulated by the gate-level bench of the sign-off run.
+figures at 22 ports on the four edges must agree within 3 ps with the same
+figures timed on the final database at that corner, with every input ideal as
+in the model. On run r16's database they agree within 0.01 ps on setup and
+hold and 2.3 ps on clock-to-output at every corner. A model written with the
+driving cell on the clock pins, as the 1.0 views were, must fail the check,
+and on run r16's database it misses by 81 to 87 ps on the ``clk_core``
+figures and 26 to 27 ps on the ``clk_cfg`` figures at SS. The SDC of each
+mode is read by OpenSTA against the final netlist, and any warning fails. The
+final netlist is simulated by the gate-level bench of the sign-off run.
+
+The Liberty models are written with every input ideal, the clock pins
+included. The ``BUFx2_ASAP7_75t_R`` that the functional constraints put on
+each input as its driving cell is removed, and the input transition is zero.
+OpenROAD's model writer counts an input's driving cell into the arcs of that
+input, and a clock pin's into the clock insertion delay and so into every arc
+of that clock. A chip that times its own drivers into the pins would count
+that delay twice.
+
+The 1.0 views were written with the driving cell on every input. Both bases
+were written from run r16's database and compared arc by arc with
+``scripts/compare_liberty.py``, given the 1.0 view and then the new view of
+a corner. It prints the smallest and largest difference over the entries of
+every table. The ranges over each group of ports, the new view less the 1.0
+view, are:
+
+=========================  =========  ===============  ===============  ===============
+ports                      arc        SS (ps)          TT (ps)          FF (ps)
+=========================  =========  ===============  ===============  ===============
+``clk_core``               insertion  -85.7 to -64.1   -45.0 to -38.6   -26.5 to -24.9
+``clk_cfg``                insertion  -27.5 to -21.7   -16.6 to -14.3   -11.0 to -10.2
+``req_``, ``rsp_``         setup      -29.4 to +75.6   -15.0 to +40.3   -6.7 to +23.8
+``req_``, ``rsp_``         hold       -78.6 to +26.6   -42.0 to +13.4   -24.9 to +6.0
+``req_``, ``rsp_``         delay      -87.2 to -82.8   -45.0 to -44.9   -27.1 to -25.1
+``dac_``                   setup      +45.6 to +54.6   +22.8 to +24.4   +13.0
+``dac_``                   hold       -56.7 to -52.3   -25.5 to -23.9   -11.9 to -11.8
+``dac_``                   delay      -87.2 to -82.8   -45.0 to -44.9   -27.1 to -25.1
+``vic_``                   setup      +54.0 to +80.5   +27.5 to +40.8   +15.8 to +24.1
+``vic_``                   hold       -82.8 to -57.3   -42.2 to -29.4   -25.0 to -16.9
+``vic_``                   delay      -87.2            -44.9            -25.1
+``cfg_``                   setup      +14.2 to +21.0   +8.5 to +12.4    +5.7 to +8.1
+``cfg_``                   hold       -23.4 to -16.3   -13.8 to -9.7    -8.9 to -6.4
+``cfg_``                   delay      -27.5 to -27.4   -16.6            -11.1 to -11.0
+``scan_``, chains 0 to 14  setup      +73.8 to +80.4   +39.4 to +40.7   +21.5 to +24.1
+``scan_``, chains 0 to 14  hold       -83.0 to -77.3   -42.0 to -41.2   -25.0 to -22.6
+``scan_``, chains 0 to 14  delay      -87.2 to -82.8   -45.0 to -44.9   -27.1 to -25.1
+``scan_``, chain 15        setup      +18.9 to +20.7   +11.2 to +12.1   +7.3 to +7.7
+``scan_``, chain 15        hold       -23.3 to -22.0   -13.7 to -13.0   -8.9 to -8.5
+``scan_``, chain 15        delay      -27.4            -16.6            -11.0
+``rst_core_n``             setup      +76.0 to +77.2   +37.9 to +38.6   +20.7
+``rst_cfg_n``              setup      +20.2 to +20.8   +12.1 to +12.3   +8.0
+=========================  =========  ===============  ===============  ===============
+
+Without its driving cell, a clock reaches the registers earlier, so the setup
+arcs of its ports grow and their hold and clock-to-output arcs shrink by about
+the same amount. The output transition tables are unchanged. At a data input
+the delay of the removed cell, 2 to 66 ps at SS, also comes off the setup arc
+and is added to the hold arc, which outweighs the change of the clock on some
+``req_data`` bits.
+
+The setup and hold arcs are single values with no input transition index.
+They contain the block's own wire from the pin to its first cell, timed from
+a sharp edge, so a slower edge at a pin makes the block's input paths longer
+than the model. With a ``BUFx2_ASAP7_75t_R`` edge at every data input the
+paths at SS are 2.5 to 44 ps longer (run r16), the most on the ``req_data``
+bits whose port nets carry a hold buffer. The model's setup arcs are
+optimistic by that much, while its hold arcs err on the safe side, and the
+chip must add the figure for the edges that it drives.
 
 The Liberty models are written without the 5% on-chip variation derates and
 the clock uncertainty of the block's constraints, so the chip must apply its
-own. They are written from the functional constraints, which give every
-input, the clock pins included, a ``BUFx2_ASAP7_75t_R`` as its driving cell,
-and OpenROAD's model writer counts a clock pin's driving cell into every arc.
-A chip that times its own clock driver into the pins would then count that
-delay twice. How much it moves this block's arcs has not been measured. Against the derated figures they are optimistic by up to 52 ps on setup,
-36 ps on hold and 55 ps on clock-to-output at SS (run r08's database). Each
-output has one clock-to-output arc, the late one, so hold at the block's
-outputs cannot be timed from the model. The netlist holds fillers, decaps and
-tap cells, which have no timing view and need empty modules in a timing run.
+own. At the 22 ports that the check times, the derated figures exceed the
+model's by up to 49 ps on setup, 37 ps on hold and 44 ps on clock-to-output
+at SS (run r16). Each output has one clock-to-output arc, the late one, so
+hold at the block's outputs cannot be timed from the model. The netlist holds
+fillers, decaps and tap cells, which have no timing view and need empty
+modules in a timing run.
 
 The macros have only a typical timing view, which is used at every corner
 with a 10% derate. Timing through a macro in the Liberty model, and every

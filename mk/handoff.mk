@@ -32,11 +32,11 @@ $(HANDOFF_DIR)/views.done: $(STAMPS)/handoff.sha | $(BUILD_DIR)/6_final.gds $(LO
 
 # Checks of the views that make handoff wrote, each with a case that must fail. They build nothing, so
 # they fail when a view or the final database is missing.
-.PHONY: handoff-check check-view-lef check-view-lef-fails check-view-liberty check-view-liberty-fails check-view-sdc \
-	check-view-sdc-fails
+.PHONY: handoff-check check-view-lef check-view-lef-fails check-view-liberty check-view-liberty-fails \
+	check-view-liberty-driver-fails compare-liberty-fails check-view-sdc check-view-sdc-fails
 VIEW_DIR := $(CHECKS_DIR)/views
-VIEW_CHECKS := check-view-lef check-view-lef-fails check-view-liberty check-view-liberty-fails check-view-sdc \
-	check-view-sdc-fails
+VIEW_CHECKS := check-view-lef check-view-lef-fails check-view-liberty check-view-liberty-fails \
+	check-view-liberty-driver-fails compare-liberty-fails check-view-sdc check-view-sdc-fails
 
 handoff-check:
 	@status=0; \
@@ -103,6 +103,39 @@ check-view-liberty-fails: $(VIEW_DIR)/port_timing_SS.tsv
 		grep -q '^liberty: FAIL req_valid setup rise clk_core ' $(LIBERTY_CASE)/check.log || \
 		{ echo "check_view_liberty failed on the shifted arc for another reason"; exit 1; }
 	@echo "check_view_liberty failed on the bad case, as it must"
+
+# The SS model written with the SDC's driving cell on the clock pins, as the 1.0 views were, must fail on the
+# figures of both clocks and on nothing else.
+LIBERTY_DRIVER_CASE := $(VIEW_DIR)/liberty_clock_driver
+check-view-liberty-driver-fails: $(VIEW_DIR)/port_timing_SS.tsv
+	@mkdir -p $(LIBERTY_DRIVER_CASE)
+	@rm -f $(LIBERTY_DRIVER_CASE)/$(BLOCK)_SS.lib
+	STAGE_IN=$(abspath $(BUILD_DIR)/6_final.odb) STAGE_OUT=$(abspath $(LIBERTY_DRIVER_CASE)/model) HANDOFF_VIEW=slow \
+		HANDOFF_OUT=$(abspath $(LIBERTY_DRIVER_CASE)/$(BLOCK)_SS.lib) HANDOFF_SDC=constraints/$(BLOCK)_func.sdc \
+		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(BLOCK).spef) openroad -no_init -exit tests/cases/view_liberty_clock_driver.tcl \
+		> $(LIBERTY_DRIVER_CASE)/model.log 2>&1 || { tail -n 20 $(LIBERTY_DRIVER_CASE)/model.log; exit 1; }
+	@test -s $(LIBERTY_DRIVER_CASE)/$(BLOCK)_SS.lib || { echo "the case wrote no model"; exit 1; }
+	@if $(call check_liberty,$(LIBERTY_DRIVER_CASE)/$(BLOCK)_SS.lib,$<,$(LIBERTY_DRIVER_CASE)) > $(LIBERTY_DRIVER_CASE)/check.log 2>&1; then \
+		echo "check_view_liberty passed a model with the driving cell on the clock pins"; exit 1; fi
+	@grep '^liberty: FAIL' $(LIBERTY_DRIVER_CASE)/check.log
+	@grep -q '^liberty: FAIL [a-z_]*\(\[[0-9]*\]\)\? [a-z_]* [a-z]* clk_core ' $(LIBERTY_DRIVER_CASE)/check.log && \
+		grep -q '^liberty: FAIL [a-z_]*\(\[[0-9]*\]\)\? [a-z_]* [a-z]* clk_cfg ' $(LIBERTY_DRIVER_CASE)/check.log && \
+		! grep -q '^liberty: FAIL.*\(has no arc\|does not read\|warnings\|no port timing\|no cell\)' $(LIBERTY_DRIVER_CASE)/check.log || \
+		{ echo "check_view_liberty failed on the model with clock drivers for another reason"; exit 1; }
+	@echo "check_view_liberty failed on the model with the driving cell on the clock pins, as it must"
+
+# the comparison of two models must fail when one lacks an arc of the other
+COMPARE_CASE := $(VIEW_DIR)/compare_liberty_arc
+compare-liberty-fails:
+	@mkdir -p $(COMPARE_CASE)
+	python3 tests/cases/liberty_drop_arc.py $(HANDOFF_DIR)/$(BLOCK)_SS.lib $(COMPARE_CASE)/$(BLOCK)_SS.lib req_valid hold_rising
+	@if python3 scripts/compare_liberty.py $(HANDOFF_DIR)/$(BLOCK)_SS.lib $(COMPARE_CASE)/$(BLOCK)_SS.lib > $(COMPARE_CASE)/compare.log 2>&1; then \
+		echo "compare_liberty passed a model without one of the other's arcs"; exit 1; fi
+	@grep '^compare_liberty:' $(COMPARE_CASE)/compare.log
+	@grep -q '^compare_liberty: arc req_valid clk_core hold_rising - only in ' $(COMPARE_CASE)/compare.log && \
+		test "$$(grep -c '^compare_liberty: ' $(COMPARE_CASE)/compare.log)" -eq 2 || \
+		{ echo "compare_liberty failed on the bad case for another reason"; exit 1; }
+	@echo "compare_liberty failed on the bad case, as it must"
 
 # SDC of each mode against the final netlist
 SDC_CHECKS := $(addprefix check-view-sdc-,func shift)

@@ -2,8 +2,10 @@ source $::env(FLOW_DIR)/lib/kit.tcl
 source $::env(BLOCK_SETUP)
 
 # Largest difference allowed between the model and the block's own port timing. Both come from the same
-# timer on the same parasitics, so only the model's load table can move a figure, by a few picoseconds.
-set margin 5.0
+# timer on the same parasitics with every input ideal, so setup and hold agree to 0.01 ps, and only the
+# model's load table moves a clock-to-output delay. On run r16's database that came to at most 2.3 ps at
+# SS, TT and FF, and 0.7 ps is left for another layout.
+set margin 3.0
 
 set model $::env(CHECK_LIB)
 set table $::env(CHECK_TABLE)

@@ -17,6 +17,13 @@ set_kit_rc
 set ::clock_tree_built 1
 read_sdc_strict $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# every input ideal, as the models are written
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+set_input_transition 0 [all_inputs]
+
 read_spef $::env(CHECK_SPEF)
 foreach port $ports {
   if {![llength [get_ports -quiet $port]]} {

@@ -28,5 +28,17 @@ set_kit_rc
 set ::clock_tree_built 1
 read_sdc_strict $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
+# The model writer counts an input's driving cell into the arcs of that input, and a clock pin's into every
+# arc of its clock, while the chip times its own drivers into the pins. Every input is therefore made ideal.
+# OpenSTA keeps a driving cell over a later set_input_transition or set_drive, so the cell is cleared first.
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+set_input_transition 0 [all_inputs]
+
 read_spef $::env(HANDOFF_SPEF)
+
+# Nothing may time the design before the writer. A report run first left the clock-to-output arcs up to
+# 10 ps later than the block's own port timing.
 write_timing_model -library_name ${block}_$kit(corner,$view) -cell_name $block $out
