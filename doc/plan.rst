@@ -470,6 +470,96 @@ logic.
 * The configuration logic and the counters sit to the east.
 * The command FIFO sits at the north middle, below the data-array pins.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a logic fix found after tape-out can
+be made in the metal layers alone. They stand in groups of 14 cells, and every
+group holds the same kinds.
+
+=====================  ==========================  ======  ==========================
+kind                   cell                        count   note
+=====================  ==========================  ======  ==========================
+two-input NAND         ``NAND2x1_ASAP7_75t_SL``    2
+two-input NOR          ``NOR2x1_ASAP7_75t_SL``     2
+inverter               ``INVx1_ASAP7_75t_SL``,     2       one of each drive
+                       ``INVx2_ASAP7_75t_SL``
+AND-OR-invert          ``AOI21x1_ASAP7_75t_SL``    1
+OR-AND-invert          ``OAI21x1_ASAP7_75t_SL``    1
+exclusive OR           ``XOR2x1_ASAP7_75t_SL``     1
+two-to-one mux         ``AO22x1_ASAP7_75t_SL``     1       with a spare inverter on
+                                                           the select
+buffer                 ``BUFx2_ASAP7_75t_SL``,     2       one of each drive
+                       ``BUFx4_ASAP7_75t_SL``
+scan flip-flop         ``SDFHx1_ASAP7_75t_L``      1       clock on ``clk_core``
+tie                    ``TIELOx1_ASAP7_75t_L``     1       holds every input low
+=====================  ==========================  ======  ==========================
+
+The kit has no two-to-one mux, so an AO22 and an inverter make one. Every
+output is left open. Every data input of a group, the flip-flop's included, is
+held low by the group's own tie cell, so a fix cuts one input off the tie net
+and routes it where it is needed.
+
+The gates are SLVT, the fastest flavour, because the fixes that matter most
+are on the tightest paths. At SS, with 40 ps input slew and 2 fF load, a
+``NAND2x1`` switches in 25.2 ps as SLVT, 29.6 ps as LVT and 36.3 ps as RVT
+(the kit's Liberty tables). The victim-port paths into the wait-for masks have
+only a few ps of setup slack, so a fix there must win back the delay of any
+gate that it adds. It can do so by moving a slower gate of the same path onto
+a spare, which gains about 4 ps against an LVT gate and 11 ps against an RVT
+one. The bank update loop has over 200 ps of slack, and any flavour would
+serve there. The flip-flop is the design's own ``SDFHx1`` in LVT, so that it
+launches and captures like the registers around it and holds at FF as they do.
+
+The spare flip-flop's clock pin is on ``clk_core``, and the tree builder gives
+it a leaf like any register. A flop with a tied clock is a register without a
+clock to the timer, and the sign-off constraint check rejects it. A clocked
+spare also saves the fix a clock connection, which would have to reach a leaf
+and would shift that leaf's delay after the tree was balanced. The cost is
+small. The 88 or so spare flops are under 1% of the tree's sinks, their data
+input is constant, so they have no setup or hold path, and their clock pins
+add about as much power as 88 idle registers. They are not in the scan chains,
+because their outputs are open and a chain through them would need their
+output wired. A spare flop brought into service by a fix is therefore not
+scanned unless the fix also threads it into a chain.
+
+Placement
+^^^^^^^^^
+
+Groups stand on a grid of 17 um pitch over the cell area, and in extra
+numbers where the control logic is. The cell area is the core less a 4 um
+clearance around every macro, around each tag row with its pin channels, and
+around the keep-out. The pin channels take no spares, because they hold the
+compare and capture logic of eight ways between two columns of macro pins and
+are the most crowded part of the die. A fix in a channel takes the group at
+the channel's mouth instead, at most about 85 um away. The extra groups are
+spread over the middle 60% of the registers of each control unit (20th to 80th
+percentile in x and y), along the longer side. No two groups stand closer than
+a third of the grid pitch.
+
+==============================  ======  ==========================================
+region                          groups  where
+==============================  ======  ==========================================
+request queue                   8       over the queue's entries, south middle
+victim queue                    4       over the entries, west
+arbiter                         4       middle of the band
+outputs                         4       over the response and command FIFOs
+update loop, each bank          3       beside the replacement macro
+pin channel mouth, each         1       on the band side of each of the 8 channels
+grid                            about   17 um pitch over the cell area
+                                50
+==============================  ======  ==========================================
+
+The groups are added at the placement stage, after timing repair and ahead of
+legalization, so detailed placement puts them on legal sites with the rest
+(``flow/llc_tag/spares.tcl``). The gates, the tie cells and the tie nets are
+marked not to be touched, so no later repair sizes, buffers or removes them.
+The spare flops are left free, because the tree builder stops at a flop that
+may not be touched. Instances are named ``spare_REGION_N_KIND`` and tie nets
+``spare_REGION_N_low`` (for example ``spare_req_queue_3_nand2_1``). About 2%
+of the placed cells are spares. ``make check-spares`` lists them by region and
+kind on the routed database, and fails on a layout that has none.
+
 Pins
 ~~~~
 

@@ -85,7 +85,7 @@ $(eval $(call stamp,gplace,$(BUILD_DIR)/2_2_pdn.odb flow/lib/global_place.tcl fl
 $(BUILD_DIR)/3_1_gplace.odb: $(STAMPS)/gplace.sha | $(BUILD_DIR)/2_2_pdn.odb
 	$(call run_stage,gplace,$(call openroad,2_2_pdn.odb) flow/lib/global_place.tcl)
 
-$(eval $(call stamp,place,$(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl flow/lib/report_paths.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place report,$(OPENROAD_VERSION)))
+$(eval $(call stamp,place,$(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl flow/$(BLOCK)/spares.tcl flow/lib/report_paths.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place spare report,$(OPENROAD_VERSION)))
 $(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha | $(BUILD_DIR)/3_1_gplace.odb
 	$(call run_stage,place,$(call openroad,3_1_gplace.odb) flow/lib/place.tcl)
 

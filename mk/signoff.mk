@@ -21,7 +21,7 @@ test: test-function ci-layout ci-vt four-state four-state-fails
 # The whole sign-off: the flow to GDS from whatever the build folder lacks, every check of the sign-off
 # command, then the project's own scripts on the routed design. Every step runs, and any failure fails.
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
-OWN_CHECKS := check-floorplan-routed check-floorplan-routed-fails vt-share-routed four-state four-state-netlist \
+OWN_CHECKS := check-floorplan-routed check-floorplan-routed-fails vt-share-routed check-spares check-spares-fails four-state four-state-netlist \
 	four-state-netlist-fails scan-shift farthest-bank farthest-bank-fails rate-depth16 rate-depth16-fails handoff \
 	handoff-check
 

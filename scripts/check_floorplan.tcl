@@ -362,9 +362,12 @@ set faults {}
 set plain 0
 set scan_flops 0
 set unstitched 0
+set spare_flops 0
 foreach inst [$block_db getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDF} $master]} {
+  if {[string match $spare(prefix)_* [$inst getName]]} {
+    incr spare_flops [regexp {^(SDF|DFF)} $master]
+  } elseif {[regexp {^SDF} $master]} {
     incr scan_flops
     if {[[$inst findITerm SE] getNet] eq "NULL"} {
       lappend faults "[$inst getName] has no scan enable"
@@ -416,7 +419,7 @@ for {set chain 0} {$chain < $scan(ports)} {incr chain} {
 if {$plain != 2 * [llength $scan(reset_ports)]} {
   lappend faults "$plain flops without scan, where only the [expr {2 * [llength $scan(reset_ports)]}] synchronizer flops may be"
 }
-result scan $faults "$scan_flops scan flops on $chains chains, $plain synchronizer flops"
+result scan $faults "$scan_flops scan flops on $chains chains, $plain synchronizer flops, $spare_flops spare flops outside them"
 
 if {[llength $failed]} {
   puts "FAIL: check_floorplan, [llength $failed] failed: [join $failed {, }]"

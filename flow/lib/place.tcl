@@ -7,6 +7,9 @@ estimate_parasitics -placement
 # repair at the slow corner before legalizing
 repair_design
 repair_timing -setup -setup_margin $place(setup_margin) -repair_tns 100
+
+# spare cells, placed with the rest
+source $::env(BLOCK_DIR)/spares.tcl
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

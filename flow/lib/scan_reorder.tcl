@@ -19,8 +19,9 @@ proc is_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
+# spare flops hang on the tree but belong to no chain
 proc is_scan_flop {inst} {
-  return [regexp {^SDF} [[$inst getMaster] getName]]
+  return [expr {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match $::spare(prefix)_* [$inst getName]]}]
 }
 
 # chain ends as stitched after placement, through any buffers that repair added

@@ -80,6 +80,41 @@ set place(pin_access_padding) 2
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
 set place(setup_margin) 0
 
+# spare cells
+# One group serves a small control fix. The kit has no two-to-one mux, so AO22 with a spare inverter on the
+# select stands in. Gates are SLVT, so that a fix on the tightest paths adds the least delay, and the flop
+# is the design's own scan flop.
+set spare(cells) {
+  nand2 NAND2x1_ASAP7_75t_SL 2
+  nor2 NOR2x1_ASAP7_75t_SL 2
+  inv1 INVx1_ASAP7_75t_SL 1
+  inv2 INVx2_ASAP7_75t_SL 1
+  aoi21 AOI21x1_ASAP7_75t_SL 1
+  oai21 OAI21x1_ASAP7_75t_SL 1
+  xor2 XOR2x1_ASAP7_75t_SL 1
+  mux2 AO22x1_ASAP7_75t_SL 1
+  buf2 BUFx2_ASAP7_75t_SL 1
+  buf4 BUFx4_ASAP7_75t_SL 1
+  flop SDFHx1_ASAP7_75t_L 1
+}
+set spare(tie) TIELOx1_ASAP7_75t_L
+set spare(prefix) spare
+set spare(clock) clk_core
+# Groups stand on a regular grid over the cell area, at the mouth of every pin channel, and in extra numbers
+# over the control logic, found by register name.
+set spare(pitch) 17.0
+set spare(clearance) 4.0
+set spare(regions) {
+  req_queue {^u_req_queue\.} 8
+  vic_queue {^u_vic_queue\.} 4
+  arbiter {^u_arbiter\.} 4
+  out {^u_out\.} 4
+  bank0_update {^gen_bank\W+0\W+u_bank\.(f_|result_|u_word_q)} 3
+  bank1_update {^gen_bank\W+1\W+u_bank\.(f_|result_|u_word_q)} 3
+  bank2_update {^gen_bank\W+2\W+u_bank\.(f_|result_|u_word_q)} 3
+  bank3_update {^gen_bank\W+3\W+u_bank\.(f_|result_|u_word_q)} 3
+}
+
 # clock tree
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
