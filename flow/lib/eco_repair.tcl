@@ -109,7 +109,7 @@ proc gate_flavour {cell direction} {
 # setup and hold at its own inputs, so each of them must keep setup_cost of setup and twice the margin of hold.
 proc flop_slower_flavour {cell setup_cost margin} {
   set master [get_property [get_property $cell liberty_cell] name]
-  if {![regexp {^(DFF|SDF)} $master]} {
+  if {![regexp {^(DFFH|DFFL|SDF)} $master]} {
     return ""
   }
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -123,8 +123,9 @@ proc flop_slower_flavour {cell setup_cost margin} {
   return [slower_flavour $master]
 }
 
-# Hold by threshold-voltage swaps: gates on every short path move one flavour slower per round, where the
-# setup slack of every path through the gate covers setup_cost. Like the setup swaps, they move no wire.
+# Hold by threshold-voltage swaps: gates and launching flip-flops on every short path move one flavour
+# slower per round, where the setup slack of every path through them covers setup_cost. Like the setup swaps,
+# they move no wire.
 proc swap_hold_paths {rounds margin setup_cost} {
   set swapped 0
   set originals [dict create]

@@ -94,11 +94,12 @@ foreach bank {0 1 2 3} {
   }
 }
 
-lappend lines "" [format "farthest macro from the issue register: %s, %.1f um" [$far_macro getName] $far_distance]
+lappend lines "" [format "farthest macro from the issue register: %s, %.1f um" [string map {\\ ""} [$far_macro getName]] $far_distance]
 set flavours {}
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(\w+)$} $master -> flavour] && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     dict incr flavours $flavour
     incr cells
   }
