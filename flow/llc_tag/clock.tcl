@@ -15,6 +15,25 @@ foreach inst [$block_db getInsts] {
 
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable -dont_use_dummy_load
 
+# A buffer at each clock pin, so that the pin carries one cell's input and a short wire. In run r16 the
+# clk_core pin drove the trunk to the root buffer (23.7 fF) and the clk_cfg pin 4.6 fF, so the driving cell
+# of the constraints was slower on clk_core, and the balance below built that difference into the trees.
+# With ideal pins, hold from clk_core into clk_cfg then read -8.2 ps at FF against +5.4 ps.
+set core [$block_db getCoreArea]
+foreach bterm [$block_db getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin] + 1000), [$core xMax] - 1000) / 1000.0}]
+  set y [expr {min(max($y, [$core yMin] + 1000), [$core yMax] - 1000) / 1000.0}]
+  set name clkpin_[$bterm getName]
+  insert_buffer -buffer_cell $cts(pin_buffer) -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  puts [format "clock: %s buffered at its pin, %d loads" [$bterm getName] [llength $loads]]
+}
+
 proc leaf_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {

@@ -137,7 +137,8 @@ set cts(slew_margin) 10
 set cts(leaf_slew) 40.0
 set cts(leaf_span) 30.0
 set cts(leaf_split_buffer) BUFx8_ASAP7_75t_L
-set cts(trunk_buffers) {^clkbuf_[01]_}
+set cts(pin_buffer) BUFx12_ASAP7_75t_L
+set cts(trunk_buffers) {^(clkbuf_[01]_|clkpin_)}
 
 # routing
 set route(min_layer) M2
