@@ -154,7 +154,8 @@ check-floorplan-fails: $(PLACED_ODB)
 flow-clean:
 	rm -rf $(BUILD_DIR)/stamps $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v
 
-# the layout picture in the README, from the GDS
+# the layout picture in the README, from the GDS, with the spare groups from the DEF
 picture: $(BUILD_DIR)/6_final.gds
-	PICTURE_GDS=$(abspath $(BUILD_DIR)/6_final.gds) PICTURE_PNG=$(abspath doc/images/llc_tag_routed.png) \
+	PICTURE_GDS=$(abspath $(BUILD_DIR)/6_final.gds) PICTURE_DEF=$(abspath $(BUILD_DIR)/6_final.def) \
+		PICTURE_PNG=$(abspath doc/images/llc_tag_routed.png) \
 		klayout -zz -r scripts/layout_picture.py

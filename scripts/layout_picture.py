@@ -1,4 +1,5 @@
 import os
+import re
 import pya
 
 # the routing layers and the outline, from the GDS so that the kit's layer colours apply
@@ -12,6 +13,32 @@ while not layer.at_end():
     props.visible = " ".join(props.name.split()[3:]) in shown
     view.set_layer_properties(layer, props)
     layer.next()
+
+# Spare groups, from the placement in the DEF, as white boxes over the wiring. Each box is the group's
+# extent grown by 1.5 um, so that a group of 14 small cells shows at this scale.
+with open(os.environ["PICTURE_DEF"]) as def_file:
+    text = def_file.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+groups = {}
+for name, x, y in re.findall(r"^\s*- (spare_\S+?_\d+)_\w+ \S+ .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.M):
+    groups.setdefault(name, []).append((int(x) / units, int(y) / units))
+if not groups:
+    raise SystemExit("layout_picture: no spare cells in " + os.environ["PICTURE_DEF"])
+layout = view.active_cellview().layout()
+top = view.active_cellview().cell
+marker = layout.layer(pya.LayerInfo(1000, 0, "spare groups"))
+for points in groups.values():
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    box = pya.DBox(min(xs) - 1.5, min(ys) - 1.5, max(xs) + 1.5, max(ys) + 1.5)
+    top.shapes(marker).insert(box)
+props = pya.LayerPropertiesNode()
+props.source = "1000/0@1"
+props.fill_color = 0xFFFFFF
+props.frame_color = 0xFFFFFF
+props.dither_pattern = 0
+view.insert_layer(view.end_layers(), props)
+print("layout_picture: %d spare groups marked" % len(groups))
 
 view.max_hier()
 view.zoom_fit()
