@@ -30,6 +30,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 
+# Legalizing the delay cells and routing them moved some setup paths: in run r20 the worst went from 0.0 to
+# -24.2 ps (TNS -1,353.7 ps), on victim-port paths whose fanout buffers had shifted. Setup is repaired again
+# by sizes and swaps only, so that every delay cell stays and no net gains a buffer.
+report_stage_timing global_route_held
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_groute.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
 checked {
   check_placement -verbose
   check_supplies 1
