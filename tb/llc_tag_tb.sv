@@ -2680,8 +2680,9 @@ module llc_tag_tb;
     axi_ready_delay = 0;
     wait_initialization();
     settle();
-    expect_register(ADDR_LFSR, LFSR_RESET, "LFSR after a reset that dropped a write to it");
-    expect_register(ADDR_SELECTOR, 512, "SELECTOR read after a reset that dropped a read");
+    // an op still offered when the reset came is taken after it and may draw or count, so the model's values
+    expect_register(ADDR_LFSR, model.current_value(ADDR_LFSR), "LFSR after a reset that dropped a write to it");
+    expect_register(ADDR_SELECTOR, model.current_value(ADDR_SELECTOR), "SELECTOR read after a reset that dropped a read");
     traffic_start(100, 40);
     wait_cycles(200);
     settle();
