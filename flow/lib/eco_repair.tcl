@@ -59,8 +59,9 @@ proc swap_setup_paths {rounds slvt_max} {
   puts [format "eco: %d threshold-voltage swaps, SLVT %.1f%% of %d cells" $swapped [expr {100.0 * $slvt / $total}] $total]
 }
 
-# drivers of nets over the slew limit at the slow corner, one flavour faster
-proc swap_slew_drivers {slvt_max} {
+# Drivers of nets over the slew limit at the slow corner, one flavour faster. A delay cell on a hold path
+# goes faster only where every path through it keeps twice the hold margin, since its delay is what holds.
+proc swap_slew_drivers {slvt_max hold_margin} {
   lassign [flavour_counts] total slvt
   tee -quiet -variable text {report_check_types -max_slew -violators}
   set swapped 0
@@ -74,7 +75,11 @@ proc swap_slew_drivers {slvt_max} {
       set cell [get_cells -of_objects $driver]
       set master [get_property [get_property $cell liberty_cell] name]
       set faster [faster_flavour $master]
-      if {$faster eq "" || [regexp {^(ICG|HB)} $master]} continue
+      if {$faster eq "" || [regexp {^ICG} $master]} continue
+      if {[regexp {^HB} $master]} {
+        set hold [get_property $driver slack_min]
+        if {$hold eq "" || $hold <= 2 * $hold_margin} continue
+      }
       if {[string match *_SL $faster]} {
         if {$slvt + 1 > $slvt_max * $total} continue
         incr slvt
@@ -186,4 +191,84 @@ proc swap_hold_paths {rounds margin setup_cost} {
     }
   }
   puts "eco: $undone hold swaps undone for slew"
+}
+
+# Registers and macros below a clock buffer, through the buffers of the tree.
+proc clock_sinks_below {cell} {
+  set sinks {}
+  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set below [get_cells -of_objects $load]
+      if {[regexp {^(BUF|HB)} [get_property [get_property $below liberty_cell] name]]} {
+        lappend sinks {*}[clock_sinks_below $below]
+      } else {
+        lappend sinks $below
+      }
+    }
+  }
+  return $sinks
+}
+
+# A hold miss that no data-path swap can take, such as a macro pin behind gates of the slowest flavour whose
+# launching flop is already slowed, is taken by the clocks: the last two buffers ahead of the capturing clock
+# pin go one flavour faster, and those ahead of the launching one slower. Every register and macro below a
+# buffer moves with it, so each must keep setup_cost of setup and twice the margin of hold on the paths that
+# the move shortens.
+proc swap_clock_buffer {buffer direction margin setup_cost} {
+  set master [get_property [get_property $buffer liberty_cell] name]
+  set swap [${direction}_flavour $master]
+  if {$swap eq ""} {
+    return ""
+  }
+  foreach below [lsort -unique [clock_sinks_below $buffer]] {
+    foreach pin [get_pins -quiet -of_objects $below] {
+      if {[get_property $pin is_clock]} continue
+      set input [expr {[get_property $pin direction] eq "input"}]
+      if {$input == ($direction eq "faster")} {
+        set slack [get_property $pin slack_max]
+        set limit $setup_cost
+      } else {
+        set slack [get_property $pin slack_min]
+        set limit [expr {2 * $margin}]
+      }
+      if {$slack ne "" && $slack <= $limit} {
+        return ""
+      }
+    }
+  }
+  return $swap
+}
+
+proc swap_hold_clocks {margin setup_cost slvt_max} {
+  lassign [flavour_counts] total slvt
+  set swapped 0
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [get_cells -of_objects [get_property $path endpoint]] faster]
+    set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {[llength $start]} {
+      lappend ends [list $start slower]
+    }
+  }
+  foreach end [lsort -unique $ends] {
+    lassign $end sink direction
+    set clock [get_pins -quiet -of_objects $sink -filter "is_clock == 1"]
+    if {[llength $clock] != 1} continue
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+      if {[llength $driver] != 1} break
+      set buffer [get_cells -of_objects $driver]
+      if {![regexp {^BUF} [get_property [get_property $buffer liberty_cell] name]]} break
+      set clock [get_pins -of_objects $buffer -filter "direction == input"]
+      set swap [swap_clock_buffer $buffer $direction $margin $setup_cost]
+      if {$swap eq ""} continue
+      if {[string match *_SL $swap]} {
+        if {$slvt + 1 > $slvt_max * $total} continue
+        incr slvt
+      }
+      replace_cell $buffer $swap
+      incr swapped
+    }
+  }
+  puts "eco: $swapped clock buffers swapped for hold"
 }

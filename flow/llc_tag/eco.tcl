@@ -7,8 +7,9 @@ global_route -start_incremental
 # setup by threshold-voltage swaps, which move no wire
 source $::env(FLOW_DIR)/lib/eco_repair.tcl
 swap_setup_paths $eco(swap_rounds) $eco(slvt_max)
-swap_slew_drivers $eco(slvt_max)
+swap_slew_drivers $eco(slvt_max) $eco(hold_margin)
 swap_hold_paths $eco(swap_rounds) $eco(hold_margin) $eco(hold_swap_setup)
+swap_hold_clocks $eco(hold_margin) $eco(hold_swap_setup) $eco(slvt_max)
 
 # Each net's pins, with each cell's master less its threshold-voltage flavour, its location and its
 # orientation, so that the nets which the repairs below change can be found. A swap of flavour moves no wire.
