@@ -57,6 +57,11 @@ and on run r16's database it misses by 81 to 87 ps on the ``clk_core``
 figures and 26 to 27 ps on the ``clk_cfg`` figures at SS. The SDC of each
 mode is read by OpenSTA against the final netlist, and any warning fails. The
 final netlist is simulated by the gate-level bench of the sign-off run.
+The views of release 1.1, written from run r23's database, passed the check
+at SS, TT and FF. With a buffer at each clock pin the driving cell matters
+far less there, and the model with the driving cell on the clock pins missed
+by 7.6 to 9.6 ps on every figure of both clocks at SS, so the check still
+fails it.
 
 The Liberty models are written with every input ideal, the clock pins
 included. The ``BUFx2_ASAP7_75t_R`` that the functional constraints put on
@@ -153,21 +158,31 @@ variation the limit is met when the unshared parts of the two chip clock paths
 hold no more than about 200 ps of insertion delay (0.05 x 200 ps on each side,
 20 ps in all). A 300 ps unshared path gives 30 ps and does not meet it.
 
-Inside the block the ``clk_cfg`` tree is delayed to the insertion delay of the
-``clk_core`` tree, so the two pins see about the same insertion delay. The
-Liberty model gives both. On run r16's extracted layout:
+Inside the block each clock pin drives one ``BUFx12_ASAP7_75t_L`` next to it,
+so both pins carry a small load (1.3 fF on ``clk_core`` at FF),
+and the ``clk_cfg`` tree is delayed to the insertion delay of the
+``clk_core`` tree. The two pins therefore see about the same insertion delay,
+whatever cell drives them. The Liberty models give both. On release 1.1's
+extracted layout (run r23), from ideal clock pins to the register clock pins:
 
 =============  ===================  ===================
 clock          insertion at SS      insertion at FF
 =============  ===================  ===================
-``clk_core``   403 to 574 ps        235 to 333 ps
-``clk_cfg``    472 to 546 ps        272 to 316 ps
+``clk_core``   384 to 510 ps        242 to 315 ps
+``clk_cfg``    453 to 464 ps        266 to 275 ps
 =============  ===================  ===================
 
+Release 1.0 had no buffer at its clock pins. Its ``clk_core`` pin drove the
+trunk wire (23.7 fF), so the block was balanced only for the constraints'
+``BUFx2`` on both pins. From ideal pins, hold from ``clk_core`` into
+``clk_cfg`` read -8.2 ps at FF on the 1.0 database, where it read +5.4 ps
+with the ``BUFx2`` (run r17). In release 1.1 the same paths read +26.0 and
++25.0 ps, with the 20 ps pin-skew allowance included in both.
+
 The port budgets assume that the registers at the ports see little skew.
-In run r16 the spread of ``clk_core`` at its 6,870 port registers was
-56.1 ps at SS, 42.1 ps at TT and 33.9 ps at FF, and that of ``clk_cfg`` at
-its 148 port registers at most 6.4 ps.
+In run r23 the spread of ``clk_core`` at its 6,869 port registers was
+61.1 ps at SS, 44.8 ps at TT and 35.5 ps at FF, against 62.5 ps allowed, and
+that of ``clk_cfg`` at its 148 port registers at most 5.7 ps.
 
 Resets
 ------
@@ -234,12 +249,24 @@ these pins.
 
 The static IR drop inside the block is at most 3% of the supply on each rail
 at SS, 18.9 mV at 0.63 V, at the workload's power. The block takes the whole
-3% as the specification gives it. Run r16 measured 0.94% (5.92 mV) on
+3% as the specification gives it. Run r23 measured 0.96% (6.05 mV) on
 ``VDD`` and 0.92% (5.77 mV) on ``VSS`` at 116.9 mW, which leaves the chip
 about 2% of each rail. It is measured with the block fed over its
 M9 supply pins, which run the whole height of the block. The chip's own drop,
 from the supply down to those pins, adds to it and must be budgeted at the
 chip level.
+
+Layout checks
+-------------
+
+The sign-off DRC runs the kit's KLayout deck on the GDS in windows, 134 of
+the die's 667, and no marker may fall outside the 17 rules that the kit's
+stock blocks also break (62,413 markers in 18 such rules in run r23, not
+judged). The windows not drawn are not checked. The kit has no LVS deck, so
+the sign-off LVS traces the GDS's metal and vias to the cells' pins and
+compares the connections with the netlist, and no device is extracted. The
+fakeram macros have no layout and are checked as their LEF pins. "DRC clean"
+and "LVS clean" in these notes mean exactly these checks.
 
 Scan
 ----
@@ -252,6 +279,46 @@ scan ports have 3.0 ns budgets in that mode. ``scan_en`` must be low in
 functional operation. While it is high the macros are disabled, so shifting
 leaves their contents unchanged. Chains 0 to 14 hold 778 or 779 flip-flops
 each and chain 15 holds 148. The netlist gives their exact order.
+
+Spare cells
+-----------
+
+The block carries spare cells for a logic fix made in the metal layers alone.
+They stand in groups of 14 cells: two ``NAND2x1``, two ``NOR2x1``, an
+``INVx1`` and an ``INVx2``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an
+``AO22x1`` (with a spare inverter, the two-to-one mux that the kit lacks), a
+``BUFx2`` and a ``BUFx4``, all SLVT, one ``SDFHx1_ASAP7_75t_L`` scan
+flip-flop, and a ``TIELOx1_ASAP7_75t_L`` tie cell. Every data input of a group
+is on its tie net, every output is open, and the flip-flop's clock pin is on a
+``clk_core`` leaf. The spare flip-flops are in no scan chain. The gates, tie
+cells and tie nets are marked not to be touched in the database, and a fix
+must clear that mark on what it uses.
+
+Instances are named ``spare_REGION_N_KIND`` (``KIND_1`` and ``KIND_2`` where a
+group has two) and tie nets ``spare_REGION_N_low``. The region names where the
+group was put:
+
+==================  ======  ==========================================
+region              groups  where
+==================  ======  ==========================================
+``req_queue``       8       over the request queue, south middle
+``vic_queue``       4       over the victim queue, west
+``arbiter``         4       middle of the band
+``out``             4       over the response and command FIFOs
+``bankB_update``    3 each  beside bank B's replacement macro
+``bankB_channel``   2 each  at the band end of bank B's two pin channels
+``grid``            50      on a 17 um grid over the rest of the band
+                            and the strip above bank 3
+==================  ======  ==========================================
+
+In release 1.1 (run r22) that is 90 groups and 1,260 cells, 2.1% of the
+59,970 placed cells. Each group's cells stand within a few um of its tie
+cell.
+
+No spare stands in the keep-out or in a pin channel between tag macros. The
+placement rules are given in Plan of llc_tag, section Spare cells, and
+``make check-spares`` lists the groups by region and kind on the routed
+database.
 
 Power
 -----
@@ -268,11 +335,11 @@ item                            power              basis
 macros together                 56 mW (89 mA)      at 0.63 V
 whole block at the workload     116.9 mW           sign-off power analysis at
                                                    SS with the workload run's
-                                                   activity (run r16)
+                                                   activity (run r23)
 of which macros                 102.7 mW           the assumed figures added
                                                    to the macro models' own
-of which clock tree             5.0 mW
-of which other cells            9.2 mW             registers 4.9, logic 4.3
+of which clock tree             4.8 mW
+of which other cells            9.4 mW             registers 5.0, logic 4.4
 ==============================  =================  ==========================
 
 The macro rows draw about 2.1 W/mm2, the highest density in the block, and the

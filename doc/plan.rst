@@ -516,9 +516,9 @@ it a leaf like any register. A flop with a tied clock is a register without a
 clock to the timer, and the sign-off constraint check rejects it. A clocked
 spare also saves the fix a clock connection, which would have to reach a leaf
 and would shift that leaf's delay after the tree was balanced. The cost is
-small. The 88 or so spare flops are under 1% of the tree's sinks, their data
+small. The 90 spare flops are under 1% of the tree's sinks, their data
 input is constant, so they have no setup or hold path, and their clock pins
-add about as much power as 88 idle registers. They are not in the scan chains,
+add about as much power as 90 idle registers. They are not in the scan chains,
 because their outputs are open and a chain through them would need their
 output wired. A spare flop brought into service by a fix is therefore not
 scanned unless the fix also threads it into a chain.
@@ -546,8 +546,7 @@ arbiter                         4       middle of the band
 outputs                         4       over the response and command FIFOs
 update loop, each bank          3       beside the replacement macro
 pin channel mouth, each         1       on the band side of each of the 8 channels
-grid                            about   17 um pitch over the cell area
-                                50
+grid                            50      17 um pitch over the cell area
 ==============================  ======  ==========================================
 
 The groups are added at the placement stage, after timing repair and ahead of
@@ -556,8 +555,9 @@ legalization, so detailed placement puts them on legal sites with the rest
 marked not to be touched, so no later repair sizes, buffers or removes them.
 The spare flops are left free, because the tree builder stops at a flop that
 may not be touched. Instances are named ``spare_REGION_N_KIND`` and tie nets
-``spare_REGION_N_low`` (for example ``spare_req_queue_3_nand2_1``). About 2%
-of the placed cells are spares. ``make check-spares`` lists them by region and
+``spare_REGION_N_low`` (for example ``spare_req_queue_3_nand2_1``). In release
+1.1 the 90 groups hold 1,260 cells, 2.1% of the 59,970 placed cells (run
+r23). ``make check-spares`` lists them by region and
 kind on the routed database, and fails on a layout that has none.
 
 Pins
@@ -633,8 +633,9 @@ Clock trees
 ~~~~~~~~~~~
 
 The ``clk_core`` tree starts at its pin in the west half of the south edge
-(x = 80.8 um) and runs a trunk north to the root buffer at the centre of the
-band. From there it fans out to leaf clusters. Each clock gate's output gets a subtree of its
+(x = 80.8 um), where a ``BUFx12`` next to the pin drives a trunk north to the
+root buffer at the centre of the band. From there it fans out to leaf
+clusters. Each clock gate's output gets a subtree of its
 own. Clock nets are routed on M4 to M7 at minimum width. Trunk and branch
 nets keep one free track on each side on M5 and M6 (72 nm and 96 nm
 spacing). Leaf nets, which reach registers and macros, take the default
@@ -644,6 +645,16 @@ the minimum and five tracks, so the double-width rule of run r07 drew wires
 that no router can make legal. Held to M5 and M6 alone, the clock took the tracks that signals
 need to cross the macro rows, and the global route of run r06 lost 647 ps of
 setup slack against 89 ps with M4 to M7.
+
+Each clock pin has its own buffer next to it, so that it carries one cell's
+input and a few um of wire. Without it the ``clk_core`` pin drove the trunk
+wire (23.7 fF) and the ``clk_cfg`` pin 4.6 fF. The driving cell that the
+constraints put on each clock pin was then 133 ps slower on ``clk_core`` than
+the in-block buffer is, and the trees were balanced with that difference in
+them. Seen from ideal pins, as the chip and the Liberty models see the block,
+``clk_cfg`` came about 59 ps later than intended at SS, and hold from
+``clk_core`` into ``clk_cfg`` fell from +5.4 to -8.2 ps at FF (run r17). With
+the buffers the two views of the crossing paths agree within 3 ps (run r20).
 
 The tree is built in three steps:
 
@@ -830,7 +841,9 @@ bank  T       O       U loop
 
 The worst setup path of the design at SS, ``vic_data[0]`` into
 ``u_vic_queue.gen_entry[7].wait_req_q[29]``, has +1.6 ps in the report, as in
-the sign-off run.
+the sign-off run. In release 1.1 (run r23) bank 2 is still the farthest, with
+T +532.6, O +450.5 and the U loop +199.0 ps, and the worst path, ``vic_data[3]``
+into a wait flag, has +1.7 ps in the report and in the sign-off run.
 
 Other ports have the same structure. The inside share left to the block is
 the period less the outside budget, 38 ps uncertainty and the 30 ps clock
@@ -894,6 +907,11 @@ cell of a port path goes on the port's own net, ahead of its input buffer,
 where one cell delays every entry that the bit fans out to. Bits that also feed
 the set compare at enqueue have too little setup slack there, and their cells
 go at the register's data pin.
+
+Legalizing and routing the delay cells moves their neighbours, and in run r20
+that took the victim-port paths from 0.0 to -24.2 ps. Setup is therefore
+repaired once more after them, by cell sizes, pin swaps and threshold voltage
+only, so that no delay cell is removed and no net gains a buffer.
 
 Slew is repaired at global route with a 20% margin on the 320 ps limit.
 Detailed routing made long nets up to 8% slower than the global route's

@@ -191,6 +191,72 @@ them.
      - 9,609 final
      - `r16_signoff`_
 
+   * - r17 views, reports and clock pins on the 1.0 database
+     - fd168d2 database
+     - measurements only, no stage
+     - +1.6 (own report, as sign-off)
+     -
+     - -8.2 at FF between the clocks with ideal pins
+     -
+     -
+     -
+     - `r17_release_1_0_views`_
+
+   * - r18 spare cells, sign-off probes and stage trial
+     - 91bfecb, r16's global placement
+     - global route
+     - -2.6
+     - -2.6
+     - not judged
+     - none reported
+     - not run
+     - not read
+     - `r18_spare_trial`_
+
+   * - r19 spare cells from an empty build folder
+     - 74219b7
+     - stopped at detailed routing
+     - -2.6 (global route)
+     - -2.6
+     - not judged
+     - none reported
+     - not run
+     - not read
+     - `r19_spares_full_stopped`_
+
+   * - r20 clock pin buffers, setup after the hold cells (and r21, stopped)
+     - 6e3348d, 4e5bce1; r18's placement
+     - global route
+     - +0.1 (-24.2 without the second repair)
+     - 0.0 (-1,353.7)
+     - +6.8 (global route, both corners)
+     - none reported
+     - not run
+     - 35,365 with macros
+     - `r20_clock_pin_buffers`_
+
+   * - r22 spare cells and clock pin buffers from an empty build folder
+     - 4e5bce1
+     - GDS; whole sign-off run, SIGNOFF FAIL (hold at FF, slew, one gate-level run)
+     - +1.7 (sign-off, extracted)
+     - 0 (sign-off)
+     - +12.6 at SS, -4.2 at FF (sign-off, extracted)
+     - none reported
+     - 0 (router); DRC and LVS pass
+     - 9,839 final
+     - `r22_spares_full`_
+
+   * - r23 sign-off of release 1.1 (final stage on r22's routed database)
+     - bc68f9d
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +1.7 (sign-off, extracted)
+     - 0 (sign-off)
+     - +12.6 at SS, +5.2 at FF (sign-off, extracted)
+     - as r22
+     - 0 (router); DRC and LVS pass
+     - 9,839 final
+     - `r23_signoff`_
+
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
 .. _r03_place_depth32: r03_place_depth32.rst
@@ -207,3 +273,9 @@ them.
 .. _r14_port_hold_slew: r14_port_hold_slew.rst
 .. _r15_eco_flop_swap: r15_eco_flop_swap.rst
 .. _r16_signoff: r16_signoff.rst
+.. _r17_release_1_0_views: r17_release_1_0_views.rst
+.. _r18_spare_trial: r18_spare_trial.rst
+.. _r19_spares_full_stopped: r19_spares_full_stopped.rst
+.. _r20_clock_pin_buffers: r20_clock_pin_buffers.rst
+.. _r22_spares_full: r22_spares_full.rst
+.. _r23_signoff: r23_signoff.rst

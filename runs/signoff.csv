@@ -18,16 +18,16 @@ llc_tag,bench_victim_grants_before_request,4
 llc_tag,bench_victim_queue_at_request,15
 llc_tag,bench_workload_end_ns,5966
 llc_tag,bench_workload_start_ns,966
-llc_tag,cell_area_um2,9609.17
+llc_tag,cell_area_um2,9839.47
 llc_tag,core_area_um2,62006.9
 llc_tag,die_area_um2,63094
 llc_tag,excepted_endpoints,8
 llc_tag,exceptions,9
-llc_tag,hold_slack_ns,0.005084
+llc_tag,hold_slack_ns,0.005194
 llc_tag,max_delays_ns,3.75
 llc_tag,period_ns,1.25
-llc_tag,power_mw,116.873
-llc_tag,setup_slack_ns,0.001562
+llc_tag,power_mw,116.907
+llc_tag,setup_slack_ns,0.001716
 llc_tag,synth_cells,49319
 llc_tag,timed_endpoints,64606
-llc_tag,wire_length_um,770952
+llc_tag,wire_length_um,775947

@@ -6,78 +6,106 @@ requests from the mesh stop and L2 victims from the core tile, looks each one
 up in one of four tag banks (sixteen `fakeram_256x128` tag macros and four
 `fakeram_256x64` replacement macros), keeps RRIP replacement values, set
 dueling and a bypass predictor, and answers every op with one response and at
-most one data-array command. The specification is in `doc/`.
+most one data-array command. It carries 90 groups of spare cells for logic
+fixes made in the metal layers alone. The specification is in `doc/`.
 
 ![routed layout](doc/images/llc_tag_routed.png)
 
-Routed layout of run r16, M4 to M7 only: tag macros in two rows at the south
-and north edges with their pin channels between pairs, replacement macros
-in the band between the rows, the keep-out at the northeast corner.
+Routed layout of release 1.1 (run r23), M4 to M7 only: tag macros in two rows
+at the south and north edges with their pin channels between pairs,
+replacement macros in the band between the rows, the keep-out at the
+northeast corner, and the spare groups as white boxes.
 
 ## Targets
 
-Figures from run r16 (`runs/r16_signoff.rst`): one `make signoff` from an
-empty build folder of commit fd168d2, with `signoff` 1.6d. Rows that name
-another run say so.
+Figures of release 1.1: run r22 (`runs/r22_spares_full.rst`), one
+`make signoff` from an empty build folder of commit 4e5bce1, through detailed
+routing, and run r23 (`runs/r23_signoff.rst`), the final stage, GDS, the
+sign-off run and the own checks of `make signoff` at commit bc68f9d on r22's
+routed database, with `signoff` 1.6d. Rows that name another run say so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r16 sign-off run, bench `+test=workload` |
-| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | r16 `make rate-depth16` (`scripts/rate_depth.sh 16`) |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r16 sign-off run, bench `+test=latency` |
-| bench runs on the RTL | all pass | 16 of 16 items | r16 sign-off run, bench |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items | r16 sign-off run, gatesim |
-| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6 items, rtl 6 of 6 items | r16 sign-off run |
-| coverage, lines and branches | at least 90% | 100% and 100% | r16 sign-off run |
-| mutants caught, all and control | at least 85% and 70% | 29 of 30 and 19 of 20 (default draw); seed 3: 30 of 30, 20 of 20 (commit c823b7f); seeds 2 and 4: 26 and 29 of 30 (commit 327459f) | r16 sign-off run; `signoff run --only mutants --seed N` |
-| no unknown control output after reset | none | none over 608 cycles, RTL and final netlist | r16 `make four-state`, `make four-state-netlist` |
-| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r16 final netlist |
-| starting utilization | 53% | 53.01% | `check_floorplan` (CI, r16) |
-| aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI, r16) |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | r23 sign-off run, bench `+test=workload` |
+| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | r23 `make rate-depth16` (`scripts/rate_depth.sh 16`) |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | r23 sign-off run, bench `+test=latency` |
+| bench runs on the RTL | all pass | 16 of 16 items | r23 sign-off run, bench |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | r23 sign-off run, gatesim |
+| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6 items, rtl 6 of 6 items | r23 sign-off run |
+| coverage, lines and branches | at least 90% | 100% and 100% | r23 sign-off run |
+| mutants caught, all and control | at least 85% and 70% | 29 of 30 and 19 of 20 (default draw); seed 3: 30 of 30, 20 of 20 (commit c823b7f); seeds 2 and 4: 26 and 29 of 30 (commit 327459f) | r23 sign-off run; `signoff run --only mutants --seed N` |
+| no unknown control output after reset | none | none over 608 cycles, RTL and final netlist | r23 `make four-state`, `make four-state-netlist` |
+| scan shift through all 16 chains | every chain | 16 of 16 chains over 843 cycles | r23 final netlist |
+| starting utilization | 53% | 53.01% | `check_floorplan` (CI, r23) |
+| aspect (height over width) | 1.25 | 1.2497 | `check_floorplan` (CI, r23) |
 | pin order and sides | as documented | 399 pins on their edges and in order | `make check-pins` (CI) |
-| SLVT share of cells | at most 35% | 8.5% of 57,858 cells | r16 `make vt-share-routed` |
-| cells | about 48,000 | 49,319 synthesized; 57,858 after the ECO | r16 |
-| setup at SS with OCV | met | +1.6 ps (`vic_data[0]` into a wait flag) | r16 sign-off run, slack |
-| hold at SS, TT and FF | met | +13.0 ps at SS, +11.7 ps at TT, +5.1 ps at FF | r16 sign-off run, slack |
-| slew | within limits | no pin over; worst 311.2 ps at SS against 320 ps | r16 sign-off run, electrical |
-| clock-pin slew at TT | at most 60 ps | 50.5 ps, no pin over | r16 sign-off run, clocks |
-| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 56.1 ps at SS, 42.1 at TT, 33.9 at FF; `clk_cfg` 6.4 ps | r16 sign-off run, clocks |
-| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 479 ps, `clk_cfg` 508 ps | r16 sign-off run, clocks |
-| farthest-bank paths (T, O, U loop) | met | bank 2: T +531.2, O +423.6, U loop +223.7 ps at SS | r16 `make farthest-bank` on the sign-off parasitics |
-| static IR drop per rail | at most 3% | 0.94% on VDD, 0.92% on VSS | r16 sign-off run, ir |
-| power at the workload | estimate | 116.9 mW at SS | r16 sign-off run, power |
-| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r16 sign-off routing check |
-| detailed route | clean | 0 violations after 7 iterations (49 min on 14 threads) | r16 router |
-| DRC | clean | pass | r16 sign-off run |
-| LVS | clean | pass | r16 sign-off run |
+| SLVT share of cells | at most 35% | 10.0% of 59,970 cells | r23 `make vt-share-routed` |
+| cells | about 48,000 | 49,319 synthesized; 59,970 placed, 1,260 of them spares | r23 |
+| spare cells | about 2% of the placed cells, in groups | 90 groups of 14, 1,260 cells, 2.1% | r23 `make check-spares` |
+| setup at SS with OCV | met | +1.7 ps (`vic_data[3]` into a wait flag) | r23 sign-off run, slack |
+| hold at SS, TT and FF | met | +12.6 ps at SS, +12.8 ps at TT, +5.2 ps at FF | r23 sign-off run, slack |
+| slew | within limits | no pin over; worst 308.0 ps at SS against 320 ps | r23 sign-off run, electrical |
+| clock-pin slew at TT | at most 60 ps | 47.8 ps, no pin over | r23 sign-off run, clocks |
+| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 61.1 ps at SS, 44.8 at TT, 35.5 at FF; `clk_cfg` 5.7 ps | r23 sign-off run, clocks |
+| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 426 ps, `clk_cfg` 442 ps | r23 sign-off run, clocks |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +532.6, O +450.5, U loop +199.0 ps at SS | r23 `make farthest-bank` on the sign-off parasitics |
+| static IR drop per rail | at most 3% | 0.96% on VDD, 0.92% on VSS | r23 sign-off run, ir |
+| power at the workload | estimate | 116.9 mW at SS | r23 sign-off run, power |
+| signals M1 to M7, power M8 and M9 | held | held | `check_floorplan`, r23 sign-off routing check |
+| detailed route | clean | 0 violations after 6 iterations (51 min on 14 threads) | r22 router |
+| DRC | clean | pass: the kit's deck on 134 of the die's 667 windows, no marker outside the 18 rules that stock blocks also break | r23 sign-off run, drc |
+| LVS | clean | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck, so no device is extracted) | r23 sign-off run, lvs |
+
+## Releases
+
+| release | commit of the flow | signing run | verdict |
+|---|---|---|---|
+| 1.0 | fd168d2 | r16, `make signoff` from an empty build folder | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 13 of 13 own checks |
+| 1.1 | bc68f9d | r22 (empty build folder to routing, commit 4e5bce1) and r23 (final stage and sign-off at bc68f9d) | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 15 of 15 own checks |
+
+Each release is rebuilt from its commit alone: `git clone` this repository,
+`git checkout` the commit of the flow, and run `make signoff` from the
+checkout's root with an empty `build/`. The stages run at the default thread
+counts (8, and 14 for detailed routing and the final stage), at which runs
+repeat exactly: the stage trials of runs r18 and r20 and the full runs r19,
+r21 and r22 gave the same figures at every stage that they shared. The commits
+that follow a release's flow commit up to its record (6659af0 to f26b7ea for
+1.0, and those after bc68f9d that mark 1.1) change documents and records
+only.
+
+Release 1.1 differs from 1.0 in the spare cells, a buffer at each clock pin,
+a second setup repair at global route, ECO swaps of clock buffers and hold
+cells, Liberty views written with every input ideal, the farthest-bank report
+timed as sign-off times, and the bench's expectations after the second core
+reset of test `reset_core`. The RTL is the same.
 
 ## Status
 
-Signed off. Run r16 gave `SIGNOFF PASS` with every check passed or not
-applicable, and all 13 own checks of `make signoff` passed. Nothing is
+Signed off. Run r23 gave `SIGNOFF PASS` with every check passed or not
+applicable, and all 15 own checks of `make signoff` passed. Nothing is
 open, so the project has no `signoff/pending`.
 
-Release 1.0 is the flow of commit fd168d2, signed by run r16, on which
-`signoff run signoff/llc_tag.toml --release` also gave `SIGNOFF PASS` (29
-passed). The commits after fd168d2 add the run's record, its figures and the
-documents only.
+The stages up to detailed routing of release 1.1 ran once from an empty build
+folder (run r22, commit 4e5bce1). Its sign-off run failed three checks: hold
+at FF (-4.2 ps on a replacement macro's write data), slew at SS (two pins
+behind a hold cell placed 62 um from its load) and one gate-level run whose
+bench expected a constant where a held victim had advanced the LFSR. The
+fixes (commits ffb092d and bc68f9d) change the bench and the final stage, so
+run r23 ran `make signoff` again in r22's build folder, where the stages up
+to routing were kept by their content stamps and the final stage, GDS,
+sign-off run and own checks ran afresh. A `make signoff` from an empty folder
+at bc68f9d runs the same stages on the same inputs.
 
-Two changes closed the misses of run r13. Global route now repairs slew
-with a 20% margin and holds paths from input ports to 25 ps, which removed
-every slew violation and the request-input hold misses (run r14). The ECO
-may now slow a launching flip-flop for hold, which took up the last two
-misses at FF, on macro write-data pins behind gates of the slowest flavour
-(run r15). The flow from an empty build folder to GDS took 1 h 17 min of
-stage time (`build/llc_tag/reports/runtime.txt`), 50 min of it in detailed
-routing, and the sign-off run 8 min on 14 cores.
+The DRC and LVS rows mean exactly what they say: the kit's DRC deck ran on
+134 of the die's 667 windows, and the kit has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins with no device extracted
+(Integration notes, section Layout checks).
 
-Known weaknesses, none of which fails a check: the clock tree is balanced at
-SS only; the Liberty views are written with the SDC's driving cell on the
-clock pins, which the model writer counts into the arcs, by an amount not
-measured here (Integration notes, section Views); `make signoff` runs the farthest-bank check's failing case
-into the same report folder, so the passing figures above come from
-`make farthest-bank` run again after it; the bench does not check data
-while valid is low, nor `scan_out`.
+Known weaknesses, none of which fails a check: port skew of `clk_core` at SS
+is 61.1 ps against 62.5 ps; setup at SS is +1.7 ps; the clock tree is balanced
+at SS only; the bench does not check data while valid is low, nor
+`scan_out`; the spare flip-flops are in no scan chain, so one taken into
+service by a fix is not scanned unless the fix also threads it into a chain.
 
 ## RTL freeze
 
@@ -104,7 +132,8 @@ items stand in `signoff/pending`.
 `signoff run signoff/llc_tag.toml` whole, and then the own checks on the
 routed design, each with its case that must fail where it has one:
 `check_floorplan` (with a signal wire put into the keep-out), the SLVT share,
-the four-state simulation on the RTL and on the final netlist (with a reset
+the spare cells by region and kind (with every spare removed), the four-state
+simulation on the RTL and on the final netlist (with a reset
 tied off), the scan shift simulation through all 16 chains, the farthest-bank
 report, the lookup rate at 16 entries, and the hand-off views with their
 checks (`make handoff handoff-check`).
@@ -122,10 +151,11 @@ target). Build outputs go to `build/`.
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks |
 | `make test` | what CI runs |
 | `make model` | the Murphi models of the protocol and the set pipeline |
-| `make four-state`, `four-state-netlist`, `vt-share`, `scan-shift`, `check-floorplan`, `check-pins`, `rate-depth16`, `farthest-bank` | own checks, each with a `-fails` target that must fail |
-| `make picture` | a picture of the routed layout (M4 to M7), from the GDS |
+| `make four-state`, `four-state-netlist`, `vt-share`, `scan-shift`, `check-floorplan`, `check-pins`, `check-spares`, `rate-depth16`, `farthest-bank` | own checks, each with a `-fails` target that must fail |
+| `make picture` | a picture of the routed layout (M4 to M7) from the GDS, with the spare groups from the DEF |
 | `make handoff` | the hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the mode SDC |
-| `make handoff-check` | a check of each view that `make handoff` wrote, each with a case that must fail |
+| `make handoff-check` | a check of each view that `make handoff` wrote, each with a case that must fail (a Liberty view with the driving cell on the clock pins among them) |
+| `python3 scripts/compare_liberty.py OLD NEW` | the difference of two Liberty views, arc by arc |
 
 ## Documents
 
