@@ -256,3 +256,76 @@ is signed off.
      - sign-off mutants check at the default seed and seeds 2, 3 and 4:
        29, 26, 30 and 29 of 30 caught, control 19, 19, 19 and 18 of 20
      - closed
+
+Release 1.2
+-----------
+
+The change of release 1.2 (Plan of llc_tag, section Release 1.2), in which a
+dirty victim is never bypassed and which is made as a metal-only ECO on
+release 1.1's final database, was reviewed in the same way. Every row stays
+open until the ECO's sign-off run and its own checks have run and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E1
+     - Gating the bypass permission with the victim's dirty flag puts a gate,
+       and the detour to a spare, on a late path. The permission runs from
+       one flop in the band to all four banks, and on through the insert and
+       target logic to the tag macros' enables and write data. A metal-only
+       change cannot resize or move a cell to win the delay back.
+     - high
+     - The dirty term joins each bank's bypass condition where its inputs are
+       early and local to the bank (the victim's own flags in the bank's U
+       registers). The permission's path is left as it is.
+     - ECO timing record: the paths from the permission to each bank's macro
+       pins, before and after the change
+     - open
+   * - E2
+     - With only the synthesized netlist changed, the ECO's configuration
+       would name release 1.1's design file. The RTL check would compare the
+       ECO's netlist with release 1.1's Verilog, and the bench, coverage,
+       mutants and gate-level runs would run release 1.1's bench, which
+       expects dirty victims to be bypassed.
+     - high
+     - The ECO's configuration has its own design file, which names the
+       patched RTL, reference model and bench.
+     - ECO sign-off run
+     - open
+   * - E3
+     - The bench needs dirty bypasses in three places: the floor of five
+       dirty bypasses in ``+test=backpressure``, the ordering case in which a
+       miss response is held behind a ``BYPASS``, and tracker cases of
+       ``+test=bypass`` armed by dirty victims. On release 1.2 each of them
+       fails or no longer tests its rule.
+     - medium
+     - The bench patch changes those cases with the function and keeps a
+       memory-write ordering case, in which the response is held behind an
+       ``EVICT_FILL``.
+     - patched bench on the RTL and on both netlists
+     - open
+   * - E4
+     - ``make check-spares`` reports every spare whose output drives a net,
+       so it fails on any ECO database, a correct one included.
+     - medium
+     - The check reads the change's list of used spares, requires exactly
+       those to be connected, and still passes on release 1.1's database.
+     - ``make check-spares`` on both databases
+     - open
+   * - E5
+     - The frozen check compares the ECO's database with a rebuild of
+       release 1.1 made in the same run. A rebuild that differs from the
+       signed database would pass it, yet the ECO would not fit release
+       1.1's wafers.
+     - high
+     - A digest of release 1.1's base layers, taken from the signing
+       database and committed, is checked by the ECO stage before any change.
+     - the digest check, seen to fail on a database with one cell moved
+     - open

@@ -9,6 +9,10 @@ one data-array command. The tag data itself never leaves the block. This
 document gives everything that is visible at the ports and in the registers.
 The pipeline, floorplan and clocking are in the plan.
 
+The rules given here are those of release 1.2. Release 1.1 differs only in
+the bypass of dirty victims and in the value of ``ID``, and each difference
+is stated beside the rule that it changes.
+
 Ports
 -----
 
@@ -74,15 +78,15 @@ Addresses and geometry
 
 A physical address is 43 bits. The line is 64 bytes.
 
-===========  =============  ==========================================
-field        bits           use
-===========  =============  ==========================================
-offset       ``addr[5:0]``  returned in the response, not looked up
-set          ``addr[15:6]`` 1,024 sets
-bank         ``addr[7:6]``  ``set[1:0]``, four banks
-row          ``addr[15:8]`` ``set[9:2]``, 256 rows in each bank
-tag          ``addr[42:16]`` 27 bits
-===========  =============  ==========================================
+===========  ===============  ==========================================
+field        bits             use
+===========  ===============  ==========================================
+offset       ``addr[5:0]``    returned in the response, not looked up
+set          ``addr[15:6]``   1,024 sets
+bank         ``addr[7:6]``    ``set[1:0]``, four banks
+row          ``addr[15:8]``   ``set[9:2]``, 256 rows in each bank
+tag          ``addr[42:16]``  27 bits
+===========  ===============  ==========================================
 
 A line address is ``addr[42:6]``, 37 bits. Each set has 16 ways.
 
@@ -119,16 +123,16 @@ bits         field                use
 ``95:64``    context              returned
 ===========  ===================  ==================================
 
-============  ================  ===============================  ==========================  ==========
-opcode        name              on a hit                         command on a hit            tag writer
-============  ================  ===============================  ==========================  ==========
-``0``         ``RD_SHARED``     value set to 0                   ``READ``                    no
-``1``         ``RD_UNIQUE``     entry invalidated                ``READ``                    yes
-``2``         ``CLEAN_INVALID`` entry invalidated                ``WRITEBACK`` if dirty      yes
-``3``         ``MAKE_INVALID``  entry invalidated                none                        yes
-``4``         ``LOOKUP``        nothing changes                  none                        no
-``5`` to 31   reserved          handled as ``LOOKUP``            none                        no
-============  ================  ===============================  ==========================  ==========
+============  =================  ===============================  ==========================  ==========
+opcode        name               on a hit                         command on a hit            tag writer
+============  =================  ===============================  ==========================  ==========
+``0``         ``RD_SHARED``      value set to 0                   ``READ``                    no
+``1``         ``RD_UNIQUE``      entry invalidated                ``READ``                    yes
+``2``         ``CLEAN_INVALID``  entry invalidated                ``WRITEBACK`` if dirty      yes
+``3``         ``MAKE_INVALID``   entry invalidated                none                        yes
+``4``         ``LOOKUP``         nothing changes                  none                        no
+``5`` to 31   reserved           handled as ``LOOKUP``            none                        no
+============  =================  ===============================  ==========================  ==========
 
 A miss changes no entry and sends no command. ``RD_SHARED`` and
 ``RD_UNIQUE`` are demand requests: they count for the selector and the
@@ -154,15 +158,19 @@ bits         field              use
 
 A victim is looked up like a request and has one of three outcomes.
 
-=========  =================================================  ======================================
-outcome    when                                               effect
-=========  =================================================  ======================================
-updated    the line hits                                      state becomes ``{shared, old dirty | dirty, 1}``, value 0; ``FILL`` if dirty, else no command
-inserted   miss, and no bypass                                the line is written into the victim way with state ``{shared, dirty, 1}`` and the insertion value; ``EVICT_FILL`` if the old line is valid and dirty, else ``FILL``
-bypassed   miss, follower set, no invalid way, bypass drawn   nothing is written to the tags; ``BYPASS`` if dirty, else no command
-=========  =================================================  ======================================
+=========  ==========================================================  ======================================
+outcome    when                                                        effect
+=========  ==========================================================  ======================================
+updated    the line hits                                               state becomes ``{shared, old dirty | dirty, 1}``, value 0; ``FILL`` if dirty, else no command
+inserted   miss, and not bypassed                                      the line is written into the victim way with state ``{shared, dirty, 1}`` and the insertion value; ``EVICT_FILL`` if the old line is valid and dirty, else ``FILL``
+bypassed   miss, clean victim, follower set, no invalid way, bypass    nothing is written to the tags; no command
+           drawn
+=========  ==========================================================  ======================================
 
 Every victim op is a tag writer.
+
+In release 1.1 a dirty victim can be bypassed as a clean one can. The block
+then sends ``BYPASS``, and the response has the writeback bit set.
 
 Responses
 ---------
@@ -200,10 +208,11 @@ bits         field                value
 ``63:46``    victim id            from the victim
 ===========  ===================  ==========================================
 
-A dirty line leaves the cache when an insert evicts a valid dirty way (the
-address is that way's tag and the set), and when a dirty victim is bypassed
-(the address is the victim's own). The data-array command has no room for an
-address, so the response carries it.
+A dirty line leaves the cache when an insert evicts a valid dirty way. The
+writeback address is then that way's tag and the set. The data-array command
+has no room for an address, so the response carries it. In release 1.1 a
+bypassed dirty victim also sets the writeback bit, with the victim's own line
+address as the writeback address.
 
 A response is not offered while the command FIFO still holds an
 ``EVICT_FILL``, ``BYPASS`` or ``WRITEBACK`` of an op issued before it. A
@@ -230,13 +239,14 @@ code   operation        data array action
 1      ``READ``         read the line at set and way, send it to the requester
 2      ``FILL``         write the line at set and way from L2 buffer ``tag``
 3      ``EVICT_FILL``   read the line at set and way to memory, then write it from L2 buffer ``tag``
-4      ``BYPASS``       write L2 buffer ``tag`` to memory
+4      ``BYPASS``       write L2 buffer ``tag`` to memory (release 1.1 only)
 5      ``WRITEBACK``    read the line at set and way to memory
 =====  ===============  ===================================================
 
-Codes 0, 6 and 7 are never sent. Commands leave in issue order, and each
-belongs to the op whose response has the same position among the ops that
-send a command.
+Codes 0, 4, 6 and 7 are never sent. Code 4 stays reserved for ``BYPASS``,
+which release 1.1 sends for a bypassed dirty victim. Commands leave in issue
+order, and each belongs to the op whose response has the same position among
+the ops that send a command.
 
 The data array performs commands in the order in which it accepts them, and a
 memory write made for a command is seen by every memory read issued after the
@@ -338,10 +348,12 @@ The bypass predictor follows "Cache Replacement Using Re-reference Interval
 Prediction with Adaptive Bypassing (RRIPAB)", section Adaptive Bypassing,
 with leader sets taking the place of the auxiliary tag directory.
 
-* A victim that misses in a follower set with no invalid way (a way that
-  fails parity counts as invalid) is bypassed
+* A clean victim (dirty bit 0) that misses in a follower set with no invalid
+  way (a way that fails parity counts as invalid) is bypassed
   with probability 2^-e: when ``CONTROL.bypass`` is 1 and the low ``e`` bits
-  of LFSR bits 14:0 are all zero.
+  of LFSR bits 14:0 are all zero. A dirty victim that misses is never
+  bypassed and is inserted whatever the draw gives. Release 1.1 applies the
+  draw to dirty victims as well.
 * The exponent ``e`` is 4 bits, from 1 to 15, reset to 6. A written value
   outside that range is clamped to it.
 * A bypass arms the set's tracker: competitor tag (the victim's tag bits
@@ -357,7 +369,9 @@ with leader sets taking the place of the auxiliary tag directory.
   ``kept`` and leaves ``armed``. A cleared tracker has all 22 bits zero. A later bypass in the set re-arms the tracker.
 * The LFSR is 32 bits, Fibonacci, ``next = {s[30:0], s[31]^s[21]^s[1]^s[0]}``,
   reset to ``32'h1D87_2B41``. It moves 32 steps at once after every victim
-  that misses (inserted or bypassed), so no two draws share a bit. Both draws
+  that misses (inserted or bypassed), so no two draws share a bit. A dirty
+  victim that misses moves it too, although its bypass draw is not used, so
+  both releases draw the same sequence. Both draws
   of one op are made from the same value before it moves. A write of zero
   loads ``32'h0000_0001``.
 
@@ -400,7 +414,7 @@ whose strobes select none of a register's bytes still counts as a write.
 =========  =================  ======  ===========  =======================================
 address    name               access  reset        contents
 =========  =================  ======  ===========  =======================================
-``0x000``  ``ID``             RO      0x4C54_0100  block and version
+``0x000``  ``ID``             RO      0x4C54_0102  [31:16] block 0x4C54; [15:0] version 0x0102
 ``0x004``  ``CONTROL``        RW      0x0000_000C  [1:0] policy: 0 and 3 dynamic, 1 static, 2 bimodal; [2] bypass enable; [3] parity check enable
 ``0x008``  ``STATUS``         RO                   [0] initialization done
 ``0x010``  ``SELECTOR``       RW      512          [9:0] selector
@@ -409,6 +423,8 @@ address    name               access  reset        contents
 ``0x01C``  ``PARITY_INJECT``  RW      0            [0] armed; write 1 to arm, 0 to disarm
 ``0x100``  counters           RO/W                 0x100 + 4n, n from 0 to 11; a write clears
 =========  =================  ======  ===========  =======================================
+
+``ID`` reads 0x4C54_0100 in release 1.1, whose RTL is that of release 1.0.
 
 ``CONTROL`` lives in the ``clk_cfg`` domain. ``SELECTOR``, ``EXPONENT``,
 ``LFSR``, ``PARITY_INJECT`` and the counters live in the ``clk_core``
@@ -441,6 +457,8 @@ response enters the response FIFO (E6, one edge after its U stage).
 ``WRITEBACKS`` counts victim responses whose writeback bit is set, so the
 ``WRITEBACK`` command of a ``CLEAN_INVALID`` is not counted. Effective and
 ineffective bypasses are counted even when ``e`` is already at its limit.
+In release 1.1 a bypassed dirty victim is counted in both ``VIC_BYPASSES``
+and ``WRITEBACKS``.
 
 Resets
 ------
@@ -458,7 +476,7 @@ port                    core reset (``rst_core_n``) alone            configurati
 ``req_ready``           low, and low through initialization          unaffected
 ``vic_ready``           low, and low through initialization          unaffected
 ``rsp_valid``           low; queued responses are dropped            unaffected
-``dac_valid``           low; queued commands are dropped            unaffected
+``dac_valid``           low; queued commands are dropped             unaffected
 AXI4-Lite readies       low                                          low
 ``cfg_bvalid``,         low; an access in progress is dropped        low; an access in progress is dropped
 ``cfg_rvalid``

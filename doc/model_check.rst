@@ -7,7 +7,8 @@ L2 victims to the line states of one set, with an abstract L2, data array and
 memory around the block. ``model/llc_pipeline.m`` follows one bank of the set
 pipeline cycle by cycle, from the queues through stage U. Both are checked
 with rumur (Debian package ``rumur``) by ``make model``, which runs outside
-CI.
+CI. For release 1.2 the pipeline model is also checked as patched for the
+change (see Release 1.2).
 
 Running the models
 ------------------
@@ -17,23 +18,29 @@ Running the models
 ``cc -O2 -mcx16 -pthread`` and runs it under a 300 s limit. The target fails
 when a verifier reports an error, runs out of time or cannot run. It then
 builds a weakened copy of each model and requires that copy to fail its own
-check, so that every run shows that the checks can fail. Outputs and logs
-go to ``build/model/``. Fields of idle queue entries, FIFO slots and pipeline
-stages are undefined, so that an empty slot has one state. The figures below
-are from ``make model``.
+check, so that every run shows that the checks can fail. Release 1.2's
+pipeline model, ``llc_pipeline_eco``, is taken from ``build/eco/src/model/``,
+so ``make model`` runs ``make eco-sources`` first, and a patch that does not
+apply stops it. Outputs and logs go to ``build/model/``. Fields of idle queue
+entries, FIFO slots and pipeline stages are undefined, so that an empty slot
+has one state. The figures below are from ``make model`` at the working tree
+of release 1.2.
 
-==========================  ===========  =============  ==========
-model                       state bits   states         time (2 threads)
-==========================  ===========  =============  ==========
-``llc_messages``            171          234,042        8 s
-``llc_pipeline``            266          4,340,022      105 s
-``llc_messages`` weakened   171          stops at an    under 1 s
-                                         error
-``llc_pipeline`` weakened   266          stops at an    1 s
-                                         error
-==========================  ===========  =============  ==========
+==============================  ==========  =====================  ===========  =========
+model                           state bits  states                 rules fired  time (2 threads)
+==============================  ==========  =====================  ===========  =========
+``llc_messages``                171         234,042                718,785      6 s
+``llc_pipeline``                266         4,340,022              11,377,127   74 s
+``llc_pipeline_eco``            266         4,340,022              11,376,239   74 s
+``llc_messages`` weakened       171         error after 13,535     30,768       1 s
+``llc_pipeline`` weakened       266         error after 17,437     27,929       under 1 s
+``llc_pipeline_eco`` weakened   266         error after 1,683,294  3,639,523    24 s
+==============================  ==========  =====================  ===========  =========
 
-Every cover point of both models is reached. A cover point that is never
+With two threads the point at which a weakened copy stops varies from run to
+run.
+
+Every cover point of every model is reached. A cover point that is never
 reached is an error.
 
 Message model
@@ -135,6 +142,34 @@ enters its FIFO one edge early. The three-grant limit is never reached,
 because it needs four victims queued ahead of a request, and the testbench
 run ``+test=fairness`` covers it.
 
+Release 1.2
+-----------
+
+Release 1.2's pipeline model is ``model/llc_pipeline.m`` with
+``eco/pipeline_model.patch`` applied. Victims already carry a dirty flag,
+chosen freely at the port, which selects their command. The patch lets a
+victim that misses a full set draw a bypass only when it is clean, so a dirty
+one is inserted, and adds no state variable. In stage U an assertion requires
+that a dirty victim that misses with no invalid way is inserted, and two
+cover points require that a dirty and a clean victim each reach U and miss a
+full set. The weakened copy lets a dirty victim be bypassed, as release 1.1
+does, and must fail with ``dirty victim bypassed``.
+
+The patched model reaches exactly as many states as release 1.1's, with 888
+fewer rules fired. The dirty term only removes transitions, so its states are
+a subset of release 1.1's, and the equal count shows that every state that a
+dirty bypass reaches is also reached by another path.
+
+Like release 1.1's model it leaves out the LFSR, the tracker and the
+exponent. That a dirty victim still moves the LFSR, and that only a clean
+bypass arms the tracker, is left to the testbench, which checks both against
+the reference model (``+test=bypass``). ``make model`` runs the message model
+as release 1.1 has it. It still lets a dirty victim that misses a full set be
+bypassed with ``BYPASS``, so release 1.2's behaviour is a subset of the one
+that it explores, and its ownership, data, order and unexpected checks hold
+for release 1.2 too. Its deadlock check has not been run with the dirty
+bypass removed.
+
 Rules the models settle
 -----------------------
 
@@ -204,9 +239,9 @@ Each case below was found by a model and is covered by a testbench run.
        (``FILL``), then a ``CLEAN_INVALID`` of X hits ``UD`` and queues a
        ``WRITEBACK``. With ``dac_ready`` low, a ``RD_SHARED`` of X misses and
        its response leaves at once.
-     - The requester reads the old line from memory. A dirty victim that is
-       bypassed (``BYPASS``) fails the same way. The response rule above holds
-       the miss response until the ``WRITEBACK`` has left.
+     - The requester reads the old line from memory. In release 1.1 a dirty
+       victim that is bypassed (``BYPASS``) fails the same way. The response
+       rule above holds the miss response until the ``WRITEBACK`` has left.
      - ``+test=order``
    * - Victim V of set 0 takes the last command credit. ``RD_SHARED`` R1 and
        then ``MAKE_INVALID`` R2, both of set 1, are queued behind it.
@@ -225,8 +260,8 @@ Each case below was found by a model and is covered by a testbench run.
        parity rule above prevents it.
      - ``+test=parity``
 
-The first two cases are the weakened models that ``make model`` runs. The
-last two were seen with the mask taken before the edge and with the repair
-mask left out of the written row. Leaving out forwarding or the same-set
-stall, or issuing into a blocked bank, also fails the data or bank check,
-and those cases are covered by ``+test=sameset``.
+The first two cases are the weakened models of release 1.1 that
+``make model`` runs. The last two were seen with the mask taken before the
+edge and with the repair mask left out of the written row. Leaving out
+forwarding or the same-set stall, or issuing into a blocked bank, also fails
+the data or bank check, and those cases are covered by ``+test=sameset``.

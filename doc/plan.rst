@@ -1002,5 +1002,64 @@ run                        checks
 ``make model`` runs two Murphi models outside CI: ``model/llc_messages.m``, of
 the messages against the line states, and ``model/llc_pipeline.m``, of the set
 pipeline cycle by cycle with its bank slots, same-set stall, wait-for masks and
-forwarding. Their properties, sizes and what they leave out are given in Model
-checking of llc_tag.
+forwarding. For release 1.2 it also runs the pipeline model with the
+release's patch applied. Their properties, sizes and what they leave out are
+given in Model checking of llc_tag.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the bypass predictor. A dirty L2 victim that
+misses is always inserted, whatever the bypass draw gives, and only a clean
+victim can be bypassed. A bypassed dirty victim becomes a memory write at
+once, through the data-array command ``BYPASS``. An insert defers that write
+until the line is evicted, and later writes of the same line can be absorbed
+into it. The predictor is meant to skip clean blocks that will not be used
+again. In run r23 the testbench run ``+test=backpressure`` sent 5
+``BYPASS`` commands (figure ``bench_dirty_bypasses``). The block no longer
+sends ``BYPASS``, and the code stays reserved. The LFSR still moves after
+every victim that misses, so the sequence of draws is unchanged, and only a
+clean bypass arms the tracker, so the exponent learns from clean bypasses
+alone. ``ID`` reads 0x4C54_0102 (Interface of llc_tag, sections L2 victims,
+Bypass and Configuration registers).
+
+The change is a metal-only ECO on release 1.1's final database. Spare cells
+of release 1.1 (see Spare cells) are connected in metal, while every base
+layer, the clock tree, the M8 and M9 grid, the pins and the outline stay as
+they are, so the change fits wafers made for release 1.1. Release 1.1's RTL,
+reference model, testbench and scripts stay unchanged, so that make still
+rebuilds its database. The RTL, model and testbench changes of release 1.2
+are patches in ``eco/``, which ``make eco-sources`` applies with no fuzz to
+fresh copies in ``build/eco/src/``. A patch that no longer applies exactly
+stops the build. Release 1.2 has its own sign-off configuration,
+``signoff/llc_tag_eco.toml``, with the same limits as release 1.1, its own
+design file that names the patched RTL, model and testbench, and a
+``[frozen]`` table that holds the database to release 1.1's base layers,
+placement, clock tree, pins and outline and to its M8 and M9 grid. Its goals
+allow no cell to be added, removed, moved or resized. Before any change the
+ECO stage checks the base layers of its start database against a committed
+digest taken from release 1.1's signing database, because the frozen check
+compares only with the database rebuilt in the same run.
+
+Patch point
+~~~~~~~~~~~
+
+The bypass permission is drawn a cycle ahead by one flip-flop in
+``llc_bypass``, in the middle of the band, and reaches the update logic of
+all four banks. In each bank it decides between insert and bypass, and so
+drives the insertion values, the target way and, through them, the tag
+macros' write enables and write data at the end of stage U. It is a late
+net, driven from one flop across the band to four banks. An AND gate on the
+permission would put a gate and the detour to a spare on that path in every
+bank, and a metal-only change can neither resize nor move a cell to win the
+delay back.
+
+The dirty term therefore joins each bank's bypass condition where its inputs
+are early and local to the bank. The victim's own flags (``u_victim_q`` and
+``u_dirty_q``) come from the bank's U registers at the start of the cycle,
+and the miss and no-invalid-way terms with which the permission is combined
+are formed from the bank's own registers. A clean-victim term made from the
+flags joins those terms, from spares near the bank's update logic, and the
+permission's path keeps its gates and wires. The ECO's run record will give
+the slack of the permission's paths to each bank's macro pins before and
+after the change.

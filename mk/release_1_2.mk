@@ -47,12 +47,26 @@ ECO_ODB := $(ECO_DIR)/6_final.odb
 ECO_LIST := eco/release_1_2.tcl
 BASE_DIGEST := eco/release_1_1.digest
 
-$(eval $(call stamp,eco_route,$(ECO_START) flow/lib/spare_eco.tcl flow/lib/base_digest.tcl $(ECO_LIST) $(BASE_DIGEST) \
-	$(OPENROAD_LIB),block route detail spare,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
+# Five steps: the edits on a copy of the start, every unchanged net held as special wires, the route of the
+# changed nets alone, the held nets' wires put back as they were, and the views with the parasitics.
+$(eval $(call stamp,eco_route,$(ECO_START) flow/lib/spare_eco.tcl flow/lib/base_digest.tcl flow/lib/hold_wires.py \
+	flow/lib/spare_route.tcl flow/lib/restore_wires.py flow/lib/wire_shapes.py flow/lib/spare_finish.tcl $(ECO_LIST) $(BASE_DIGEST) $(OPENROAD_LIB),block route detail spare,$(OPENROAD_VERSION); \
+	echo threads $(ROUTE_THREADS)))
+ECO_NETS = CHANGED_NETS=$(abspath $(ECO_DIR)/changed_nets.txt) HELD_NETS=$(abspath $(ECO_DIR)/held_nets.txt)
 $(ECO_ODB): $(STAMPS)/eco_route.sha | $(ECO_START) $(ECO_DIR)/logs $(ECO_DIR)/reports
-	$(call run_stage,eco_route,THREADS=$(ROUTE_THREADS) REPORTS=$(abspath $(ECO_DIR)/reports) \
+	$(call run_stage,eco_edit,REPORTS=$(abspath $(ECO_DIR)/reports) $(ECO_NETS) \
 		BASE_DIGEST=$(abspath $(BASE_DIGEST)) ECO_LIST=$(abspath $(ECO_LIST)) \
-		STAGE_IN=$(abspath $(ECO_START)) STAGE_OUT=$(abspath $@) openroad -no_init -exit flow/lib/spare_eco.tcl)
+		STAGE_IN=$(abspath $(ECO_START)) STAGE_OUT=$(abspath $(ECO_DIR)/6_1_edited.odb) openroad -no_init -exit flow/lib/spare_eco.tcl)
+	$(call run_stage,eco_hold,$(ECO_NETS) HOLD_IN=$(abspath $(ECO_DIR)/6_1_edited.odb) HOLD_OUT=$(abspath $(ECO_DIR)/6_2_held.odb) \
+		openroad -python -no_init flow/lib/hold_wires.py)
+	$(call run_stage,eco_route,THREADS=$(ROUTE_THREADS) REPORTS=$(abspath $(ECO_DIR)/reports) $(ECO_NETS) \
+		STAGE_IN=$(abspath $(ECO_DIR)/6_2_held.odb) STAGE_OUT=$(abspath $(ECO_DIR)/6_3_routed.odb) \
+		openroad -no_init -exit flow/lib/spare_route.tcl)
+	$(call run_stage,eco_restore,HELD_NETS=$(abspath $(ECO_DIR)/held_nets.txt) SOURCE_DB=$(abspath $(ECO_DIR)/6_1_edited.odb) \
+		ROUTED_DB=$(abspath $(ECO_DIR)/6_3_routed.odb) RESTORED_DB=$(abspath $(ECO_DIR)/6_4_restored.odb) \
+		openroad -python -no_init flow/lib/restore_wires.py)
+	$(call run_stage,eco_finish,THREADS=$(ROUTE_THREADS) REPORTS=$(abspath $(ECO_DIR)/reports) \
+		STAGE_IN=$(abspath $(ECO_DIR)/6_4_restored.odb) STAGE_OUT=$(abspath $@) openroad -no_init -exit flow/lib/spare_finish.tcl)
 
 $(ECO_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt | $(ECO_DIR)/stamps
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -166,66 +166,20 @@ set_kit_rc
 check_base_digest $::env(BASE_DIGEST) $reports/eco_base_layers.txt
 set cells_before [llength [$block getInsts]]
 
-set_routing_layers -signal $route(min_layer)-$route(max_layer) -clock $route(min_clock_layer)-$route(max_clock_layer)
-global_route -start_incremental
-
 source $::env(ECO_LIST)
 
-# each changed net loses its wire and is routed again
+# Each changed net loses its wire. The list of changed nets goes with the database to the route stage.
 foreach name $changed_nets {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion
-
-proc wire_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set signatures [$net getName] "[$wire count] [$wire length]"
-    }
-  }
-  return $signatures
-}
-
-set before [wire_signatures]
-set start [clock seconds]
-detailed_route -output_drc $reports/eco_route.drc.rpt -droute_end_iter $detail(end_iteration) -verbose 1
-set after [wire_signatures]
-set rerouted {}
-dict for {name signature} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
-    lappend rerouted $name
-  }
-}
-set out [open $reports/eco_rerouted_nets.txt w]
-puts $out [join [lsort $rerouted] \n]
-close $out
-set violations 0
-if {[file exists $reports/eco_route.drc.rpt]} {
-  set handle [open $reports/eco_route.drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-}
-puts [format "eco: %d spares used, %d nets changed, detailed route in %d s rerouted %d nets, %d violations" \
-  [llength $used_spares] [llength $changed_nets] [expr {[clock seconds] - $start}] [llength $rerouted] $violations]
 if {[llength [$block getInsts]] != $cells_before} {
   error "eco: the cell count changed"
 }
-if {$violations} {
-  error "eco: $violations routing violations"
-}
-
-global_connect
-write_verilog [file rootname $stage_out].v
-write_def [file rootname $stage_out].def
+set out [open $::env(CHANGED_NETS) w]
+puts $out [join $changed_nets \n]
+close $out
+puts "eco: [llength $used_spares] spares used, [llength $changed_nets] nets changed"
 write_stage
-
-# parasitics of the changed layout, extracted after the database is written because extraction drops the
-# router's patches
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $kit(dir)/rcx_patterns.rules
-write_spef [file rootname $stage_out].spef
