@@ -282,9 +282,13 @@ open until the ECO's sign-off run and its own checks have run and passed.
        target logic to the tag macros' enables and write data. A metal-only
        change cannot resize or move a cell to win the delay back.
      - high
-     - The dirty term joins each bank's bypass condition where its inputs are
-       early and local to the bank (the victim's own flags in the bank's U
-       registers). The permission's path is left as it is.
+     - Planned: the dirty term joins each bank's bypass condition where its
+       inputs are early and local to the bank. Release 1.1's netlist has no
+       such point (the permission enters each bank at 36 to 40 gate inputs),
+       so each bank's branches of the permission tree are gated at their
+       branch point with the bank's ``u_dirty_q``, one gate on the path, and
+       the slack is measured before and after (Plan of llc_tag, section
+       Patch point).
      - ECO timing record: the paths from the permission to each bank's macro
        pins, before and after the change
      - open

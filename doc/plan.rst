@@ -1045,21 +1045,25 @@ Patch point
 ~~~~~~~~~~~
 
 The bypass permission is drawn a cycle ahead by one flip-flop in
-``llc_bypass``, in the middle of the band, and reaches the update logic of
-all four banks. In each bank it decides between insert and bypass, and so
-drives the insertion values, the target way and, through them, the tag
-macros' write enables and write data at the end of stage U. It is a late
-net, driven from one flop across the band to four banks. An AND gate on the
-permission would put a gate and the detour to a spare on that path in every
-bank, and a metal-only change can neither resize nor move a cell to win the
-delay back.
+``llc_bypass`` (``u_bypass.bypass_ok_q``), on the east side of the band, and
+reaches the update logic of all four banks through a buffer tree that carries
+it in both polarities. In each bank it decides between insert and bypass, and
+so drives the insertion values, the target way and, through them, the tag
+macros' write enables and write data at the end of stage U.
 
-The dirty term therefore joins each bank's bypass condition where its inputs
-are early and local to the bank. The victim's own flags (``u_victim_q`` and
-``u_dirty_q``) come from the bank's U registers at the start of the cycle,
-and the miss and no-invalid-way terms with which the permission is combined
-are formed from the bank's own registers. A clean-victim term made from the
-flags joins those terms, from spares near the bank's update logic, and the
-permission's path keeps its gates and wires. The ECO's run record will give
-the slack of the permission's paths to each bank's macro pins before and
-after the change.
+The preferred patch point was the bank's own early flags (``u_victim_q`` and
+``u_dirty_q``), joined to the terms with which the permission is combined,
+so that the permission's path keeps its gates and wires. Release 1.1's
+netlist offers no such point. Synthesis moved the late permission to the end
+of every cone, so it enters each bank's update logic at 36 to 40 gate inputs
+(145 in all), each combining it with different early terms, and a join on the
+early side would take a spare gate at each of them. The permission is
+therefore gated where each bank's branches of its tree split from the other
+banks, with the bank's ``u_dirty_q`` as the second input: the true branch by
+an AND (a spare ``AO22`` with one pair on its tie) and the inverted branch by
+a spare ``NAND2``. Pins that the tree fed above a branch point move onto the
+gated net. Each bank thus gains one gate on the permission's path, next to its
+branch point, and the dirty flag, which has over 500 ps of slack at SS in
+release 1.1, carries the new term. The change's list in ``eco/`` gives every
+cut and connection. The slack of the permission's paths before and after the
+change is given in the ECO's run record and in Integration notes.

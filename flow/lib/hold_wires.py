@@ -30,6 +30,12 @@ def copy_shapes(net, wire):
 # The guides of release 1.1's global route would steer the changed nets along their old paths, and the
 # router reads a held net's guides as an error, so every net loses its guides and global routing makes the
 # changed nets' afresh.
+# The router also stops with a crash while it writes access points over those of release 1.1's route, so
+# the pins' preferred access points are cleared and found afresh.
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+
 held = []
 shapes = 0
 for net in block.getNets():
