@@ -133,3 +133,10 @@ views-compare: handoff handoff-eco
 			> $(ECO_DIR)/reports/views_liberty_$$corner.txt || exit 1; \
 		echo "views: $$corner Liberty, $$(tail -n 1 $(ECO_DIR)/reports/views_liberty_$$corner.txt), table in $(ECO_DIR)/reports"; \
 	done
+
+# the picture of release 1.2, with the spares that the change uses in red
+.PHONY: picture-eco
+picture-eco: $(ECO_DIR)/6_final.gds
+	PICTURE_GDS=$(abspath $(ECO_DIR)/6_final.gds) PICTURE_DEF=$(abspath $(ECO_DIR)/6_final.def) \
+		PICTURE_ECO_LIST=$(abspath $(ECO_LIST)) PICTURE_PNG=$(abspath doc/images/llc_tag_eco_routed.png) \
+		klayout -zz -r scripts/layout_picture.py
