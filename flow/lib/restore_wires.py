@@ -50,8 +50,6 @@ def copy_wire(source_wire, net):
     decoder.begin(source_wire)
     encoder = odb.dbWireEncoder()
     encoder.begin(odb.dbWire.create(net))
-    shape = odb.dbShape()
-    last = None
     while True:
         opcode = decoder.next()
         if opcode == Decoder.END_DECODE:
@@ -73,19 +71,18 @@ def copy_wire(source_wire, net):
         elif opcode == Decoder.VWIRE:
             encoder.newPathVirtualWire(decoder.getJunctionValue(), layer(decoder.getLayer()), decoder.getWireType())
         elif opcode == Decoder.POINT:
-            last = decoder.getPoint()
-            encoder.addPoint(last[0], last[1])
+            point = decoder.getPoint()
+            encoder.addPoint(point[0], point[1])
         elif opcode == Decoder.POINT_EXT:
             point = decoder.getPoint_ext()
-            last = point[:2]
             encoder.addPoint(point[0], point[1], point[2])
         elif opcode == Decoder.TECH_VIA:
             encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
         elif opcode == Decoder.VIA:
             encoder.addVia(target.findVia(decoder.getVia().getName()))
         elif opcode == Decoder.RECT:
-            source_wire.getShape(decoder.getJunctionId(), shape)
-            encoder.addRect(shape.xMin() - last[0], shape.yMin() - last[1], shape.xMax() - last[0], shape.yMax() - last[1])
+            index = decoder.getJunctionId()
+            encoder.addRect(*[source_wire.getData(index + offset) for offset in range(4)])
         elif opcode == Decoder.ITERM:
             iterm = decoder.getITerm()
             encoder.addITerm(target.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
