@@ -344,3 +344,92 @@ of which other cells            9.4 mW             registers 5.0, logic 4.4
 
 The macro rows draw about 2.1 W/mm2, the highest density in the block, and the
 block's supply mesh is sized for it.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule and the version: a dirty L2 victim is never
+bypassed, so the block no longer sends ``BYPASS``, and ``ID`` reads
+0x4C54_0102 (Interface of llc_tag). A bypassed dirty victim became a memory
+write at once, while an insert defers it and can absorb later writes, and the
+predictor is meant to skip dead clean blocks. The change is made in metal
+alone, on the spare cells of release 1.1, so it fits release 1.1's wafers.
+Its figures come from run r24 (``runs/r24_release_1_2.rst``).
+
+The ECO starts from release 1.1's final database, checks its base layers
+against the digest in ``eco/release_1_1.digest`` (run r23's database, 227,514
+instances with their masters, places and orientations, fill included), and
+connects ten spares as ``eco/release_1_2.tcl`` lists them. No cell is added,
+removed, moved or resized.
+
+==============================  ==============  ======  =======================================
+spare                           region          cell    function
+==============================  ==============  ======  =======================================
+spare_grid_2_mux2               grid            AO22    bank 0 permission AND not dirty
+spare_grid_2_nand2_2            grid            NAND2   bank 0 inverted permission
+spare_bank1_update_2_mux2       bank1_update    AO22    bank 1 permission AND not dirty
+spare_bank1_update_1_nand2_1    bank1_update    NAND2   bank 1 inverted permission
+spare_bank2_channel_1_mux2      bank2_channel   AO22    bank 2 permission AND not dirty
+spare_grid_43_nand2_2           grid            NAND2   bank 2 inverted permission
+spare_bank3_channel_2_mux2      bank3_channel   AO22    bank 3 permission AND not dirty
+spare_grid_35_nand2_1           grid            NAND2   bank 3 inverted permission
+spare_grid_28_nor2_1            grid            NOR2    read of address 0x000 accepted
+spare_grid_19_mux2              grid            AO22    ``r_data_q[1]`` next state OR that read
+==============================  ==============  ======  =======================================
+
+Every AO22 has one input pair left on its group's tie, so it acts as a
+two-input AND, or as a two-input OR with each pair's inputs joined. After the
+change 1,250 spares are free: every group keeps its flop, inverters, buffers,
+AOI21, OAI21 and XOR2, and the spares taken are one NAND2 from bank1_update
+and three from the grid, one NOR2 from the grid, and one AO22 each from
+bank1_update, bank2_channel, bank3_channel and two grid groups. ``make
+check-spares-eco`` prints the table by region and kind.
+
+The 33 changed nets (23 existing nets and 10 new ones) are the only nets
+routed again. Every other net is held as fixed wiring during the route and
+keeps its wire exactly, which the DEFs of both releases confirm net by net.
+Comparing the two GDS files layer by layer (``scripts/compare_masks.py``),
+the masks that change are M1 to M7 and V1 to V6:
+
+=====  ========  ==========  =====  ========  ==========
+layer  polygons  area (um2)  layer  polygons  area (um2)
+=====  ========  ==========  =====  ========  ==========
+M1     61        0.011       V1     182       0.059
+M2     424       3.499       V2     707       0.229
+M3     416       7.463       V3     215       0.093
+M4     133       5.053       V4     67        0.039
+M5     47        9.529       V5     34        0.026
+M6     18        7.381       V6     2         0.002
+M7     1         0.008
+=====  ========  ==========  =====  ========  ==========
+
+V0, V7, M8, V8, M9 and every base layer are unchanged. M1 changes only where
+new vias land on the spares' pins. The change reaches M5 to M7 because three
+of the changed nets are long: the bypass permission runs from its flop on the
+east side of the band to bank 0 and bank 2 on the west side, bank 2's branch
+runs 100 um north, and bank 2's dirty flag runs about 100 um to its gate. The
+router takes such runs on M5 and M6, as release 1.1's own route did. Keeping
+the change below M5 would need the changed nets limited to M2 to M4, which was
+not tried.
+
+A chip team takes these views of release 1.2 again (``make views-compare``
+builds both sets and compares them, run r24):
+
+===============  =========  =============================================================
+view             1.2 vs 1.1  what differs
+===============  =========  =============================================================
+GDS              differs    the metal and via masks above, by construction
+netlist          differs    ten spares connected, 33 nets changed
+SPEF             differs    the changed nets and their neighbours' coupling
+LEF abstract     differs    routing obstructions on M1 to M7 only; outline, pins and
+                            supply pins are unchanged
+Liberty          differs    setup of ``cfg_araddr`` at ``clk_cfg`` up to 42.6 ps longer at
+                            SS (30.2 TT, 23.1 FF) and of ``cfg_arvalid`` up to 23.1 ps
+                            (14.8, 11.1), through the new ``ID`` gates; every other arc
+                            within 4.1 ps
+SDC              equal      both modes
+===============  =========  =============================================================
+
+The longer AXI4-Lite setup stays inside its budget (1.1 ns at ``clk_cfg``'s
+2.5 ns period, and sign-off passes slack at every corner). No arc was added or
+removed.

@@ -50,6 +50,7 @@ if {[info exists ::env(ECO_LIST)]} {
     dict set ::used $spare [list $net $inputs $loads]
   }
   proc move_loads {loads driver} {}
+  proc reroute_nets {names} {}
   source $::env(ECO_LIST)
 }
 

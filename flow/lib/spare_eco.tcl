@@ -157,6 +157,19 @@ proc move_loads {loads driver} {
   puts "eco: [llength $loads] loads moved to [$net getName]"
 }
 
+# Held neighbours that the change's new wires must be routed with, so that the router sees the spacing
+# rules between them, lose their wires too.
+proc reroute_nets {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name to reroute"
+    }
+    note_changed $net
+  }
+  puts "eco: [llength $names] held neighbours routed again"
+}
+
 # start: the release's final database, whose base layers must match the digest before anything changes
 read_db $stage_in
 set block [ord::get_db_block]
