@@ -416,7 +416,7 @@ A chip team takes these views of release 1.2 again (``make views-compare``
 builds both sets and compares them, run r24):
 
 ===============  =========  =============================================================
-view             1.2 vs 1.1  what differs
+view             in 1.2     what differs
 ===============  =========  =============================================================
 GDS              differs    the metal and via masks above, by construction
 netlist          differs    ten spares connected, 33 nets changed

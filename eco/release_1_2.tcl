@@ -36,6 +36,7 @@ spare_gate spare_grid_35_nand2_1 eco_bank3_bypass_blocked {A place9701/Y B {gen_
 spare_gate spare_grid_28_nor2_1 eco_id_read {A _74770_/Y B _74781_/Y} {}
 spare_gate spare_grid_19_mux2 eco_id_bit1 {A1 _75133_/Y A2 _75133_/Y B1 net:eco_id_read B2 net:eco_id_read} {_75134_/B}
 
-# Neighbours that the first route of run r24 left at corner spacing (M2 and M3) to the new wires, because a
-# wire held as special is not held to corner spacing by the router. They are routed again with the change.
-reroute_nets {_01531_ _21673_ _43269_ _17833_ net10048 _24263_}
+# Neighbours that earlier routes left at corner spacing (M2 and M3) to the new wires, because the router
+# does not hold a wire to corner spacing against one held as special: six from run r24's first route, and
+# _01428_ from the second, against the rerouted net10048. They are routed again with the change.
+reroute_nets {_01531_ _21673_ _43269_ _17833_ net10048 _24263_ _01428_}

@@ -5,9 +5,10 @@ Every run that decided something, in order. Slack figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 38 ps setup uncertainty, before
 the clock tree (ideal clocks) up to r03 and with the built tree from r04 on.
 Hold is the worst over the slow and fast corners. Area is standard-cell area
-without macros. ``runs/signoff.csv`` holds the main figures of the last
-whole sign-off run, as ``signoff run --record`` (in ``make signoff``) writes
-them.
+without macros. ``runs/signoff.csv`` holds the main figures of the signing runs of both
+configurations, as ``make record`` (``signoff run --record``) writes them:
+rows ``llc_tag`` from run r23 and rows ``llc_tag_eco`` from run r25.
+``make signoff`` compares each run with them.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +257,26 @@ them.
      - 0 (router); DRC and LVS pass
      - 9,839 final
      - `r23_signoff`_
+   * - r24 release 1.2, first ECO runs on r23's database
+     - f46febb to a4cb6c3
+     - ECO routed and signed; routing failed on 7 corner-spacing conflicts
+     - +2.0 (sign-off, extracted)
+     - 0 (sign-off)
+     - +12.9 at SS, +5.2 at FF (sign-off, extracted)
+     - not applicable (33 nets routed alone)
+     - 0 (router); 7 corner-spacing conflicts in sign-off
+     - 9,839 final, no cell changed
+     - `r24_release_1_2_eco`_
+   * - r25 sign-off of release 1.2 (ECO with six neighbours routed again)
+     - a4cb6c3
+     - ECO GDS; whole ECO sign-off run with --record, release 1.1 compared
+     - R25_SETUP
+     - 0 (sign-off)
+     - R25_HOLD
+     - not applicable (39 nets routed alone)
+     - R25_DRC
+     - 9,839 final, no cell changed
+     - `r25_release_1_2_signoff`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -279,3 +300,5 @@ them.
 .. _r20_clock_pin_buffers: r20_clock_pin_buffers.rst
 .. _r22_spares_full: r22_spares_full.rst
 .. _r23_signoff: r23_signoff.rst
+.. _r24_release_1_2_eco: r24_release_1_2_eco.rst
+.. _r25_release_1_2_signoff: r25_release_1_2_signoff.rst

@@ -9,12 +9,23 @@ dueling and a bypass predictor, and answers every op with one response and at
 most one data-array command. It carries 90 groups of spare cells for logic
 fixes made in the metal layers alone. The specification is in `doc/`.
 
+Two releases are signed off. Release 1.1 is the design as built from its RTL.
+Release 1.2 never bypasses a dirty L2 victim and reads `ID` 0x4C54_0102; it
+is a metal-only ECO on release 1.1's final database, in which ten spare cells
+are connected and every base layer stays as it is, so it fits release 1.1's
+wafers.
+
 ![routed layout](doc/images/llc_tag_routed.png)
 
 Routed layout of release 1.1 (run r23), M4 to M7 only: tag macros in two rows
 at the south and north edges with their pin channels between pairs,
 replacement macros in the band between the rows, the keep-out at the
 northeast corner, and the spare groups as white boxes.
+
+![release 1.2](doc/images/llc_tag_eco_routed.png)
+
+Release 1.2 (run r25): the same layout with the ten spares that the ECO
+connects in red.
 
 ## Targets
 
@@ -56,12 +67,46 @@ routed database, with `signoff` 1.6d. Rows that name another run say so.
 | DRC | clean | pass: the kit's deck on 134 of the die's 667 windows, no marker outside the 18 rules that stock blocks also break | r23 sign-off run, drc |
 | LVS | clean | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck, so no device is extracted) | r23 sign-off run, lvs |
 
+## Targets of release 1.2
+
+Figures of run r25 (`runs/r25_release_1_2_signoff.rst`): the ECO stage at
+commit a4cb6c3 on run r23's final database (checked against its digest), the
+ECO's whole sign-off run (`signoff run signoff/llc_tag_eco.toml --record`)
+and the own checks of `make signoff`, with `signoff` 1.6d. Every target of
+release 1.1 holds with the same limits.
+
+| target | required | measured | run |
+|---|---|---|---|
+| dirty victim never bypassed | no `BYPASS` sent | none; 15 `FILL` and 28 `EVICT_FILL` for dirty victims whose draw bypassed, 41 clean bypasses, counters equal | r25 sign-off run, bench `+test=bypass` |
+| `ID` | 0x4C54_0102 | 0x4C54_0102 | r25 sign-off run, bench |
+| patched bench on release 1.1 | fails | 24 of 24 gate-level runs fail (`dirty victim bypassed`, `ID read 4c540100`) | r24 probe, release 1.1's netlists |
+| lookup rate, latency | 0.85 per cycle, 6 cycles | 1.000, 6 | r25 sign-off run, goals |
+| bench on RTL, patched synthesis and ECO netlist | all pass | 16 of 16, 24 of 24 | r25 sign-off run, bench and gatesim |
+| ECO netlist equal to the patched synthesis and RTL | proved | equiv R25_EQUIV, rtl R25_RTL | r25 sign-off run |
+| coverage, mutants | 90%; 85% and 70% | R25_COV | r25 sign-off run |
+| no cell added, removed, moved or resized | 0 | 0, 0, 0, 0 | r25 sign-off run, frozen and goals |
+| base layers, placement, clock tree, pins, outline, M8 and M9 | unchanged | frozen R25_FROZEN | r25 sign-off run, frozen |
+| masks changed | fewest | R25_MASKS | r25 `scripts/compare_masks.py` |
+| nets routed again | fewest | R25_NETS | r25 sign-off run, frozen |
+| setup at SS with OCV | met | R25_SETUP | r25 sign-off run, slack |
+| hold at SS, TT and FF | met | R25_HOLD | r25 sign-off run, slack |
+| slew, clock-pin slew, port skew | as release 1.1 | R25_CLOCKS | r25 sign-off run, electrical and clocks |
+| static IR drop per rail | at most 3% | R25_IR | r25 sign-off run, ir |
+| power at the workload | estimate | R25_POWER | r25 sign-off run, power |
+| routing, DRC, LVS | clean | R25_ROUTING | r25 sign-off run |
+| faults of the change | each caught | R25_FAULTS | r25 sign-off run, faults |
+| spares | used as listed, the rest free | 10 used, 1,250 free | r25 `make check-spares-eco` |
+
+The patched paths at SS (setup) and FF (hold), before and after, are in
+Integration notes, section Release 1.2.
+
 ## Releases
 
 | release | commit of the flow | signing run | verdict |
 |---|---|---|---|
 | 1.0 | fd168d2 | r16, `make signoff` from an empty build folder | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 13 of 13 own checks |
 | 1.1 | bc68f9d | r22 (empty build folder to routing, commit 4e5bce1) and r23 (final stage and sign-off at bc68f9d) | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 15 of 15 own checks |
+| 1.2 | R25_COMMIT | r25 (ECO on r23's database, ECO sign-off, release 1.1 compared with its record) | R25_VERDICT |
 
 Each release is rebuilt from its commit alone: `git clone` this repository,
 `git checkout` the commit of the flow, and run `make signoff` from the
@@ -81,20 +126,24 @@ reset of test `reset_core`. The RTL is the same.
 
 ## Status
 
-Signed off. Run r23 gave `SIGNOFF PASS` with every check passed or not
-applicable, and all 15 own checks of `make signoff` passed. Nothing is
-open, so the project has no `signoff/pending`.
+Release 1.1 is signed off by run r23 and release 1.2 by run r25 (Releases,
+above). Nothing is open, so the project has no `signoff/pending`.
 
-The stages up to detailed routing of release 1.1 ran once from an empty build
-folder (run r22, commit 4e5bce1). Its sign-off run failed three checks: hold
-at FF (-4.2 ps on a replacement macro's write data), slew at SS (two pins
-behind a hold cell placed 62 um from its load) and one gate-level run whose
-bench expected a constant where a held victim had advanced the LFSR. The
-fixes (commits ffb092d and bc68f9d) change the bench and the final stage, so
-run r23 ran `make signoff` again in r22's build folder, where the stages up
-to routing were kept by their content stamps and the final stage, GDS,
-sign-off run and own checks ran afresh. A `make signoff` from an empty folder
-at bc68f9d runs the same stages on the same inputs.
+R25_STATUS
+
+Release 1.2 is made as the requirements' section on verification and
+sign-off sets out for an ECO: release 1.1's RTL, model, bench and scripts are
+unchanged, every change of release 1.2 is a patch in `eco/` that `make`
+applies to copies in `build/eco/src`, and `signoff/llc_tag_eco.toml` has its
+own design file, the same locked limits, a `[frozen]` table on release 1.1's
+final database and goals of no cell added, removed, moved or resized. The
+ECO stage checks its start against the committed digest of run r23's base
+layers before any change.
+
+The patch point differs from the plan's first choice: release 1.1's netlist
+takes the bypass permission at 145 gate inputs, so no early point on the
+victim's flags exists, and each bank's branches of the permission are gated
+at their branch point (Plan of llc_tag, section Patch point).
 
 The DRC and LVS rows mean exactly what they say: the kit's DRC deck ran on
 134 of the die's 667 windows, and the kit has no LVS deck, so the GDS's
@@ -102,10 +151,14 @@ metal and vias were traced to the cells' pins with no device extracted
 (Integration notes, section Layout checks).
 
 Known weaknesses, none of which fails a check: port skew of `clk_core` at SS
-is 61.1 ps against 62.5 ps; setup at SS is +1.7 ps; the clock tree is balanced
-at SS only; the bench does not check data while valid is low, nor
-`scan_out`; the spare flip-flops are in no scan chain, so one taken into
-service by a fix is not scanned unless the fix also threads it into a chain.
+is 61.1 ps against 62.5 ps; the clock tree is balanced at SS only; the bench
+does not check data while valid is low, nor `scan_out`; the spare flip-flops
+are in no scan chain; the backpressure run's floor of five dirty victims
+whose draw bypassed rests on random traffic (6 to 28 over twelve seeds);
+release 1.2's change reaches M5 to M7 because three changed nets are long,
+and a route held to M2 to M4 was not tried; the router does not hold new
+wires to corner spacing against held ones, so conflicting neighbours are
+named in the change's list after a sign-off run finds them.
 
 ## RTL freeze
 
@@ -120,6 +173,8 @@ review or a failing test, given in its commit and in `runs/`.
     make -j2 test
 
 It runs `signoff run signoff/llc_tag.toml --only lock,design,bench,coverage,mutants`,
+the same for release 1.2 (`signoff/llc_tag_eco.toml --only lock,design,bench`
+on the patched copies),
 the flow through global placement with scan stitching and its own checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database,
@@ -128,15 +183,19 @@ specification, `make vt-share` and `make four-state`, each own check also on
 a case that must fail. `.ci/run` installs what it needs and calls it. Open
 items stand in `signoff/pending`.
 
-`make signoff` builds the flow to GDS from whatever `build/` lacks, runs
-`signoff run signoff/llc_tag.toml` whole, and then the own checks on the
-routed design, each with its case that must fail where it has one:
-`check_floorplan` (with a signal wire put into the keep-out), the SLVT share,
-the spare cells by region and kind (with every spare removed), the four-state
-simulation on the RTL and on the final netlist (with a reset
-tied off), the scan shift simulation through all 16 chains, the farthest-bank
-report, the lookup rate at 16 entries, and the hand-off views with their
-checks (`make handoff handoff-check`).
+`make signoff` builds release 1.1's flow to GDS from whatever `build/` lacks,
+makes the ECO of release 1.2 on its final database and synthesizes the
+patched RTL, runs `signoff run` whole on both configurations, comparing each
+with `runs/signoff.csv`, and then the own checks, each with its case that must
+fail where it has one: `check_floorplan` (with a signal wire put into the
+keep-out), the SLVT share, the spare cells by region and kind (with every
+spare removed) and, on the ECO, as its list gives them (the list on release
+1.1 must fail), the base-layer digest (with one cell moved), the four-state
+simulation on the RTL and on both final netlists (with a reset tied off), the
+scan shift simulation through all 16 chains, the farthest-bank report on both
+databases, the slack of the paths that the ECO changes, the lookup rate at 16
+entries, and the hand-off views with their checks. `make record` runs both
+sign-off runs again with `--record`, after a change that moves the figures.
 
 ## Tools
 
@@ -148,7 +207,11 @@ target). Build outputs go to `build/`.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `final`, `gds` | the flow, one database a stage under `build/llc_tag/` |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks |
+| `make signoff` | the flow to GDS, the ECO, both sign-off runs and the own checks |
+| `make record` | both sign-off runs with `--record`, renewing `runs/signoff.csv` |
+| `make eco`, `eco-gds`, `eco-synth`, `eco-sources` | release 1.2: the spare-cell ECO on release 1.1's final database, its GDS, the synthesis of the patched RTL, the patched sources |
+| `make check-spares-eco`, `base-digest`, `eco-paths`, `views-compare`, `picture-eco` | the ECO's spare check, the digest of release 1.1's base layers (written from its final database), the patched paths before and after, the views of both releases compared, the picture of release 1.2 |
+| `klayout -zz -rd old=A.gds -rd new=B.gds -r scripts/compare_masks.py` | the masks that differ between two GDS files |
 | `make test` | what CI runs |
 | `make model` | the Murphi models of the protocol and the set pipeline |
 | `make four-state`, `four-state-netlist`, `vt-share`, `scan-shift`, `check-floorplan`, `check-pins`, `check-spares`, `rate-depth16`, `farthest-bank` | own checks, each with a `-fails` target that must fail |
