@@ -262,8 +262,8 @@ Release 1.2
 
 The change of release 1.2 (Plan of llc_tag, section Release 1.2), in which a
 dirty victim is never bypassed and which is made as a metal-only ECO on
-release 1.1's final database, was reviewed in the same way. Every row stays
-open until the ECO's sign-off run and its own checks have run and passed.
+release 1.1's final database, was reviewed in the same way. Each row was
+closed by run r25, whose ECO sign-off run and own checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ open until the ECO's sign-off run and its own checks have run and passed.
        Patch point).
      - ECO timing record: the paths from the permission to each bank's macro
        pins, before and after the change
-     - open
+     - closed, run r25
    * - E2
      - With only the synthesized netlist changed, the ECO's configuration
        would name release 1.1's design file. The RTL check would compare the
@@ -302,7 +302,7 @@ open until the ECO's sign-off run and its own checks have run and passed.
      - The ECO's configuration has its own design file, which names the
        patched RTL, reference model and bench.
      - ECO sign-off run
-     - open
+     - closed, run r25
    * - E3
      - The bench needs dirty bypasses in three places: the floor of five
        dirty bypasses in ``+test=backpressure``, the ordering case in which a
@@ -314,7 +314,7 @@ open until the ECO's sign-off run and its own checks have run and passed.
        memory-write ordering case, in which the response is held behind an
        ``EVICT_FILL``.
      - patched bench on the RTL and on both netlists
-     - open
+     - closed, run r25
    * - E4
      - ``make check-spares`` reports every spare whose output drives a net,
        so it fails on any ECO database, a correct one included.
@@ -322,7 +322,7 @@ open until the ECO's sign-off run and its own checks have run and passed.
      - The check reads the change's list of used spares, requires exactly
        those to be connected, and still passes on release 1.1's database.
      - ``make check-spares`` on both databases
-     - open
+     - closed, run r25
    * - E5
      - The frozen check compares the ECO's database with a rebuild of
        release 1.1 made in the same run. A rebuild that differs from the
@@ -332,4 +332,4 @@ open until the ECO's sign-off run and its own checks have run and passed.
      - A digest of release 1.1's base layers, taken from the signing
        database and committed, is checked by the ECO stage before any change.
      - the digest check, seen to fail on a database with one cell moved
-     - open
+     - closed, run r25

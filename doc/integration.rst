@@ -385,21 +385,26 @@ and three from the grid, one NOR2 from the grid, and one AO22 each from
 bank1_update, bank2_channel, bank3_channel and two grid groups. ``make
 check-spares-eco`` prints the table by region and kind.
 
-The 33 changed nets (23 existing nets and 10 new ones) are the only nets
-routed again. Every other net is held as fixed wiring during the route and
-keeps its wire exactly, which the DEFs of both releases confirm net by net.
+The stage routes 40 nets again: the 33 that the change connects differently
+(23 existing nets and 10 new ones) and seven neighbours (sign-off's frozen
+check counts 39 rerouted). Every other net is held
+as fixed wiring during the route and keeps its wire exactly, which the DEFs of
+both releases confirm net by net. The router does not hold a new wire to
+corner spacing against a held one, so the seven neighbours, found by
+sign-off's routing check in runs r24 and r25, are named in the change's list
+and routed with it.
 Comparing the two GDS files layer by layer (``scripts/compare_masks.py``),
-the masks that change are M1 to M7 and V1 to V6:
+the masks that change are M1 to M7 and V1 to V6 (run r25):
 
 =====  ========  ==========  =====  ========  ==========
 layer  polygons  area (um2)  layer  polygons  area (um2)
 =====  ========  ==========  =====  ========  ==========
-M1     61        0.011       V1     182       0.059
-M2     424       3.499       V2     707       0.229
-M3     416       7.463       V3     215       0.093
-M4     133       5.053       V4     67        0.039
-M5     47        9.529       V5     34        0.026
-M6     18        7.381       V6     2         0.002
+M1     66        0.012       V1     190       0.062
+M2     506       4.075       V2     868       0.281
+M3     512       8.549       V3     257       0.111
+M4     155       5.675       V4     68        0.039
+M5     49        9.505       V5     36        0.028
+M6     19        7.567       V6     2         0.002
 M7     1         0.008
 =====  ========  ==========  =====  ========  ==========
 
@@ -419,7 +424,7 @@ builds both sets and compares them, run r24):
 view             in 1.2     what differs
 ===============  =========  =============================================================
 GDS              differs    the metal and via masks above, by construction
-netlist          differs    ten spares connected, 33 nets changed
+netlist          differs    ten spares connected, 33 nets connected differently
 SPEF             differs    the changed nets and their neighbours' coupling
 LEF abstract     differs    routing obstructions on M1 to M7 only; outline, pins and
                             supply pins are unchanged
@@ -433,3 +438,31 @@ SDC              equal      both modes
 The longer AXI4-Lite setup stays inside its budget (1.1 ns at ``clk_cfg``'s
 2.5 ns period, and sign-off passes slack at every corner). No arc was added or
 removed.
+
+The paths that the change touches, timed at SS (setup) and FF (hold) on each
+release's sign-off parasitics with ``make eco-paths`` (run r25). Each figure
+is the worst slack of the group.
+
+===================================  ==========  ==========  ==========  ==========
+path group                           SS 1.1      SS 1.2      FF 1.1      FF 1.2
+===================================  ==========  ==========  ==========  ==========
+bank 0 permission to macro pins      +89.9 ps    +39.8 ps    +126.1 ps   +145.9 ps
+bank 1 permission to macro pins      +111.5 ps   +63.9 ps    +109.9 ps   +160.9 ps
+bank 2 permission to macro pins      +109.0 ps   +11.8 ps    +168.0 ps   +213.3 ps
+bank 3 permission to macro pins      +165.5 ps   +83.0 ps    +120.8 ps   +154.4 ps
+bank 0 dirty flag, any endpoint      +615.8 ps   +190.2 ps   +21.4 ps    +40.7 ps
+bank 1 dirty flag, any endpoint      +505.3 ps   +194.2 ps   +19.4 ps    +35.6 ps
+bank 2 dirty flag, any endpoint      +539.2 ps   +190.8 ps   +19.4 ps    +50.7 ps
+bank 3 dirty flag, any endpoint      +683.3 ps   +189.9 ps   +7.3 ps     +25.9 ps
+bank 2 update loop (farthest bank)   +199.0 ps   +198.9 ps   +52.4 ps    +52.4 ps
+``ID`` read data bit 1               +714.7 ps   +671.3 ps   +32.9 ps    +51.1 ps
+===================================  ==========  ==========  ==========  ==========
+
+The gate on each bank's permission costs 48 to 97 ps of setup slack, more
+than the gate's own delay, because a spare with unit drive now drives the
+branch's buffer or its long wire: bank 2's AND gate sits 35 um from the two
+buffers that it drives. Bank 2 keeps the least, +11.8 ps. The dirty flags now
+reach the macro pins through the permission's tree and keep at least
++189.9 ps. Hold on these paths only improves. Every path is met, so no repair
+was needed; a spare buffer after bank 2's gate is the first repair to try if a
+later change needs the margin.

@@ -267,14 +267,14 @@ rows ``llc_tag`` from run r23 and rows ``llc_tag_eco`` from run r25.
      - 0 (router); 7 corner-spacing conflicts in sign-off
      - 9,839 final, no cell changed
      - `r24_release_1_2_eco`_
-   * - r25 sign-off of release 1.2 (ECO with six neighbours routed again)
-     - a4cb6c3
+   * - r25 sign-off of release 1.2 (ECO with seven neighbours routed again)
+     - 1703764
      - ECO GDS; whole ECO sign-off run with --record, release 1.1 compared
-     - R25_SETUP
+     - +2.0 (sign-off, extracted)
      - 0 (sign-off)
-     - R25_HOLD
-     - not applicable (39 nets routed alone)
-     - R25_DRC
+     - +12.9 at SS, +5.2 at FF (sign-off, extracted)
+     - not applicable (39 nets routed again, sign-off count)
+     - 0 (router and sign-off); DRC and LVS pass
      - 9,839 final, no cell changed
      - `r25_release_1_2_signoff`_
 

@@ -70,7 +70,7 @@ routed database, with `signoff` 1.6d. Rows that name another run say so.
 ## Targets of release 1.2
 
 Figures of run r25 (`runs/r25_release_1_2_signoff.rst`): the ECO stage at
-commit a4cb6c3 on run r23's final database (checked against its digest), the
+commit 1703764 on run r23's final database (checked against its digest), the
 ECO's whole sign-off run (`signoff run signoff/llc_tag_eco.toml --record`)
 and the own checks of `make signoff`, with `signoff` 1.6d. Every target of
 release 1.1 holds with the same limits.
@@ -82,19 +82,19 @@ release 1.1 holds with the same limits.
 | patched bench on release 1.1 | fails | 24 of 24 gate-level runs fail (`dirty victim bypassed`, `ID read 4c540100`) | r24 probe, release 1.1's netlists |
 | lookup rate, latency | 0.85 per cycle, 6 cycles | 1.000, 6 | r25 sign-off run, goals |
 | bench on RTL, patched synthesis and ECO netlist | all pass | 16 of 16, 24 of 24 | r25 sign-off run, bench and gatesim |
-| ECO netlist equal to the patched synthesis and RTL | proved | equiv R25_EQUIV, rtl R25_RTL | r25 sign-off run |
-| coverage, mutants | 90%; 85% and 70% | R25_COV | r25 sign-off run |
+| ECO netlist equal to the patched synthesis and RTL | proved | equiv 6 of 6 items, rtl 6 of 6 items | r25 sign-off run |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; mutants 29 of 30 and 19 of 20 | r25 sign-off run |
 | no cell added, removed, moved or resized | 0 | 0, 0, 0, 0 | r25 sign-off run, frozen and goals |
-| base layers, placement, clock tree, pins, outline, M8 and M9 | unchanged | frozen R25_FROZEN | r25 sign-off run, frozen |
-| masks changed | fewest | R25_MASKS | r25 `scripts/compare_masks.py` |
-| nets routed again | fewest | R25_NETS | r25 sign-off run, frozen |
-| setup at SS with OCV | met | R25_SETUP | r25 sign-off run, slack |
-| hold at SS, TT and FF | met | R25_HOLD | r25 sign-off run, slack |
-| slew, clock-pin slew, port skew | as release 1.1 | R25_CLOCKS | r25 sign-off run, electrical and clocks |
-| static IR drop per rail | at most 3% | R25_IR | r25 sign-off run, ir |
-| power at the workload | estimate | R25_POWER | r25 sign-off run, power |
-| routing, DRC, LVS | clean | R25_ROUTING | r25 sign-off run |
-| faults of the change | each caught | R25_FAULTS | r25 sign-off run, faults |
+| base layers, placement, clock tree, pins, outline, M8 and M9 | unchanged | frozen 10 of 10 items (base layers, placement, clock tree, ports, pins, pin order, outline, M8, V8, M9) | r25 sign-off run, frozen |
+| masks changed | fewest | M1 to M7 and V1 to V6 (M7 in one polygon of 0.008 um2); V0, V7, M8, V8, M9 and every base layer unchanged | r25 `scripts/compare_masks.py` |
+| nets routed again | fewest | 39 in sign-off's count (33 connected differently, the rest neighbours routed again for corner spacing); every other net keeps its wire | r25 sign-off run, frozen |
+| setup at SS with OCV | met | +2.0 ps (release 1.1: +1.7 ps); bypass permission to bank 2's macro pins +11.8 ps (+109.0 in 1.1) | r25 sign-off run, slack |
+| hold at SS, TT and FF | met | +12.9 ps at SS, +12.8 ps at TT, +5.2 ps at FF | r25 sign-off run, slack |
+| slew, clock-pin slew, port skew | as release 1.1 | slew worst 308.0 ps at SS; clock-pin slew 47.8 ps at TT; port skew `clk_core` 61.1 ps at SS, 44.8 TT, 35.5 FF, `clk_cfg` 5.7 ps | r25 sign-off run, electrical and clocks |
+| static IR drop per rail | at most 3% | 0.96% on VDD (as release 1.1) | r25 sign-off run, ir |
+| power at the workload | estimate | 116.9 mW at SS | r25 sign-off run, power |
+| routing, DRC, LVS | clean | routing 6 of 6 items (0 violations), DRC pass (same 134 windows and stock rules as release 1.1), LVS 7 of 7 items | r25 sign-off run |
+| faults of the change | each caught | 4 of 4: dirty term left out and `ID` unchanged (bench), a spare moved (frozen), a gate left out (equiv) | r25 sign-off run, faults |
 | spares | used as listed, the rest free | 10 used, 1,250 free | r25 `make check-spares-eco` |
 
 The patched paths at SS (setup) and FF (hold), before and after, are in
@@ -106,7 +106,7 @@ Integration notes, section Release 1.2.
 |---|---|---|---|
 | 1.0 | fd168d2 | r16, `make signoff` from an empty build folder | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 13 of 13 own checks |
 | 1.1 | bc68f9d | r22 (empty build folder to routing, commit 4e5bce1) and r23 (final stage and sign-off at bc68f9d) | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 15 of 15 own checks |
-| 1.2 | R25_COMMIT | r25 (ECO on r23's database, ECO sign-off, release 1.1 compared with its record) | R25_VERDICT |
+| 1.2 | 1703764 | r25 (ECO on r23's database, ECO sign-off, release 1.1 compared with its record) | ECO SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed (record compared); release 1.1 compared with its record SIGNOFF PASS, 29 passed, and its `--release` SIGNOFF PASS, 29 passed; 21 of 21 own checks |
 
 Each release is rebuilt from its commit alone: `git clone` this repository,
 `git checkout` the commit of the flow, and run `make signoff` from the
@@ -129,7 +129,15 @@ reset of test `reset_core`. The RTL is the same.
 Release 1.1 is signed off by run r23 and release 1.2 by run r25 (Releases,
 above). Nothing is open, so the project has no `signoff/pending`.
 
-R25_STATUS
+Run r25 ran the ECO stage at commit 1703764 in r22's build folder, where the
+content stamps kept every stage of release 1.1 (run r23's database, which
+matches the committed digest), then `signoff run` on the ECO configuration
+with `--record` (SIGNOFF PASS, 30 passed; its figures are the `llc_tag_eco`
+rows of `runs/signoff.csv`), `signoff run` on release 1.1's configuration
+compared with its record (SIGNOFF PASS, 29 passed, record 34 of 34), and
+every own check of `make signoff` (21 of 21 passed). These are the steps of
+`make signoff`, run one by one; `make signoff` itself, from a clean checkout
+at this commit, was not run.
 
 Release 1.2 is made as the requirements' section on verification and
 sign-off sets out for an ECO: release 1.1's RTL, model, bench and scripts are
