@@ -103,6 +103,11 @@ module llc_bank (
   wire [53:0]  write_word;
   wire [3:0]   tag_write;
   wire         write_enable;
+  wire [3:0]   tag_clk;
+  wire         repl_clk;
+  wire         tag_write_slot;
+  wire         tag_clock_enable;
+  wire         repl_clock_enable;
 
   wire [15:0]  match;
   wire [15:0]  fail;
@@ -138,6 +143,7 @@ module llc_bank (
   wire [2:0]   new_state;
   wire [31:0]  target_entry;
   wire         evict_dirty;
+  wire         bypass_allowed;
   reg  [26:0]  evict_tag;
   wire [2:0]   command;
   integer      k;
@@ -146,11 +152,25 @@ module llc_bank (
   assign address = init_write ? init_row : (u_valid_q ? u_row_q : issue_row);
   assign write_enable = init_write | u_valid_q;
 
+  // Macro clocks run only in the bank's read slot, its write slot and the init sweep. The tag macros
+  // skip a write slot whose op can write no tag, which is known from U registers before the victim way.
+  assign tag_write_slot = u_victim_q | invalidate | (|u_fail_q) | (u_forward_q & (|f_repair_q));
+  assign tag_clock_enable = init_write | issue_valid | (u_valid_q & tag_write_slot);
+  assign repl_clock_enable = init_write | issue_valid | u_valid_q;
+
   genvar m;
   generate
     for (m = 0; m < 4; m = m + 1) begin : gen_tag_macro
+      clock_gate u_gate_macro (
+        .clk         (clk),
+        .enable      (tag_clock_enable),
+        .reset       (rst),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk[m])
+      );
+
       sram_tag u_sram_tag (
-        .clk          (clk),
+        .clk          (tag_clk[m]),
         .chip_enable  (init_write | issue_valid | (u_valid_q & tag_write[m])),
         .write_enable (write_enable),
         .test_enable  (scan_en),
@@ -163,8 +183,16 @@ module llc_bank (
     end
   endgenerate
 
+  clock_gate u_gate_repl (
+    .clk         (clk),
+    .enable      (repl_clock_enable),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (repl_clk)
+  );
+
   sram_repl u_sram_repl (
-    .clk          (clk),
+    .clk          (repl_clk),
     .chip_enable  (init_write | issue_valid | (u_valid_q & word_write)),
     .write_enable (write_enable),
     .test_enable  (scan_en),
@@ -249,6 +277,9 @@ module llc_bank (
     end
   endgenerate
 
+  // a dirty victim is always inserted, so only clean victims are bypassed
+  assign bypass_allowed = bypass_ok & ~u_dirty_q;
+
   llc_repl_update u_repl_update (
     .macro_values      (read_word[31:0]),
     .macro_first_max   (macro_first_max),
@@ -269,7 +300,7 @@ module llc_bank (
     .victim            (u_victim_q),
     .op_class          (u_class_q),
     .tag_low           (u_tag_q[15:0]),
-    .bypass_ok         (bypass_ok),
+    .bypass_ok         (bypass_allowed),
     .insert_value      (insert_value),
     .values            (values),
     .tracker           (tracker),
@@ -323,7 +354,7 @@ module llc_bank (
 
   assign command = u_victim_q ? (hit ? (u_dirty_q ? 3'd2 : 3'd0) :
                                  insert ? (evict_dirty ? 3'd3 : 3'd2) :
-                                 (u_dirty_q ? 3'd4 : 3'd0)) :
+                                 3'd0) :
                    (hit & demand) ? 3'd1 :
                    (hit & (u_class_q == 3'd2) & hit_state[1]) ? 3'd5 :
                    3'd0;
@@ -348,7 +379,7 @@ module llc_bank (
     result_parity <= |new_fail;
     result_fail_count <= count_ones(new_fail);
     result_outcome <= {bypass, insert};
-    result_writeback <= evict_dirty | (bypass & u_dirty_q);
+    result_writeback <= evict_dirty;
     result_tag <= evict_tag;
     result_command <= command;
     result_effective <= effective;

@@ -182,7 +182,7 @@ module llc_cfg (
   always @(*) begin
     read_known = 1'b1;
     case (cfg_araddr)
-      12'h000: read_value = 32'h4C54_0100;
+      12'h000: read_value = 32'h4C54_0102;
       12'h004: read_value = {28'd0, control_q};
       12'h008: read_value = {31'd0, init_done};
       12'h010: read_value = {22'd0, selector};
