@@ -9,7 +9,9 @@ proc faster_flavour {master} {
   return ""
 }
 
-proc flavour_counts {} {
+# SLVT budget, counted again at the start of each repair
+proc count_flavours {slvt_max} {
+  global slvt_budget
   set total 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -20,12 +22,26 @@ proc flavour_counts {} {
       incr slvt
     }
   }
-  return [list $total $slvt]
+  array set slvt_budget [list cells $total slvt $slvt max $slvt_max]
+}
+
+# whether a cell may take this master, which is counted when it is one more SLVT cell
+proc slvt_fits {master} {
+  global slvt_budget
+  if {![string match *_SL $master]} {
+    return 1
+  }
+  if {$slvt_budget(slvt) + 1 > $slvt_budget(max) * $slvt_budget(cells)} {
+    return 0
+  }
+  incr slvt_budget(slvt)
+  return 1
 }
 
 # cells on every failing path move one flavour faster per round, sequential cells excepted
 proc swap_setup_paths {rounds slvt_max} {
-  lassign [flavour_counts] total slvt
+  global slvt_budget
+  count_flavours $slvt_max
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
     set names {}
@@ -44,11 +60,7 @@ proc swap_setup_paths {rounds slvt_max} {
     foreach name [lsort -unique $names] {
       set cell [get_cells $name]
       set faster [gate_flavour $cell faster]
-      if {$faster eq ""} continue
-      if {[string match *_SL $faster]} {
-        if {$slvt + 1 > $slvt_max * $total} continue
-        incr slvt
-      }
+      if {$faster eq "" || ![slvt_fits $faster]} continue
       replace_cell $cell $faster
       incr round_swaps
     }
@@ -56,13 +68,14 @@ proc swap_setup_paths {rounds slvt_max} {
     puts "eco: round $round, $ends setup endpoints below 0, $round_swaps cells one flavour faster"
     if {!$round_swaps} break
   }
-  puts [format "eco: %d threshold-voltage swaps, SLVT %.1f%% of %d cells" $swapped [expr {100.0 * $slvt / $total}] $total]
+  puts [format "eco: %d threshold-voltage swaps, SLVT %.1f%% of %d cells" $swapped \
+    [expr {100.0 * $slvt_budget(slvt) / $slvt_budget(cells)}] $slvt_budget(cells)]
 }
 
 # Drivers of nets over the slew limit at the slow corner, one flavour faster. A delay cell on a hold path
 # goes faster only where every path through it keeps twice the hold margin, since its delay is what holds.
 proc swap_slew_drivers {slvt_max hold_margin} {
-  lassign [flavour_counts] total slvt
+  count_flavours $slvt_max
   tee -quiet -variable text {report_check_types -max_slew -violators}
   set swapped 0
   set pins 0
@@ -80,10 +93,7 @@ proc swap_slew_drivers {slvt_max hold_margin} {
         set hold [get_property $driver slack_min]
         if {$hold eq "" || $hold <= 2 * $hold_margin} continue
       }
-      if {[string match *_SL $faster]} {
-        if {$slvt + 1 > $slvt_max * $total} continue
-        incr slvt
-      }
+      if {![slvt_fits $faster]} continue
       replace_cell $cell $faster
       incr swapped
     }
@@ -193,14 +203,18 @@ proc swap_hold_paths {rounds margin setup_cost} {
   puts "eco: $undone hold swaps undone for slew"
 }
 
-# Registers and macros below a clock buffer, through the buffers of the tree.
+# Registers, macros and clock gates below a clock buffer. The walk goes on through each gate from its
+# GCLK output, so that the registers and macros that it clocks are checked as well as its own enable pin.
 proc clock_sinks_below {cell} {
   set sinks {}
   foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
       set below [get_cells -of_objects $load]
-      if {[regexp {^(BUF|HB)} [get_property [get_property $below liberty_cell] name]]} {
+      set master [get_property [get_property $below liberty_cell] name]
+      if {[regexp {^(BUF|HB)} $master]} {
         lappend sinks {*}[clock_sinks_below $below]
+      } elseif {[regexp {^ICG} $master]} {
+        lappend sinks $below {*}[clock_sinks_below $below]
       } else {
         lappend sinks $below
       }
@@ -209,18 +223,41 @@ proc clock_sinks_below {cell} {
   return $sinks
 }
 
+# Registers, gates and macros that capture from an input port or launch to an output port. Sign-off holds
+# their clock pins near the mean arrival, so no clock buffer above them is swapped. scan_en is left out
+# because it is held low in functional operation, and the resets because each meets only its synchronizer.
+proc port_registers {} {
+  global scan
+  set quiet [concat $scan(enable) $scan(reset_ports)]
+  set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] in $quiet ? [continue] : $port}}]
+  set registers [dict create]
+  foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+  return $registers
+}
+
 # A hold miss that no data-path swap can take, such as a macro pin behind gates of the slowest flavour whose
 # launching flop is already slowed, is taken by the clocks: the last two buffers ahead of the capturing clock
 # pin go one flavour faster, and those ahead of the launching one slower. Every register and macro below a
 # buffer moves with it, so each must keep setup_cost of setup and twice the margin of hold on the paths that
-# the move shortens.
-proc swap_clock_buffer {buffer direction margin setup_cost} {
+# the move shortens, and none may be a port register.
+proc swap_clock_buffer {buffer direction margin setup_cost port_registers} {
   set master [get_property [get_property $buffer liberty_cell] name]
   set swap [${direction}_flavour $master]
   if {$swap eq ""} {
     return ""
   }
-  foreach below [lsort -unique [clock_sinks_below $buffer]] {
+  set sinks [lsort -unique [clock_sinks_below $buffer]]
+  foreach below $sinks {
+    if {[dict exists $port_registers [get_full_name $below]]} {
+      return ""
+    }
+  }
+  foreach below $sinks {
     foreach pin [get_pins -quiet -of_objects $below] {
       if {[get_property $pin is_clock]} continue
       set input [expr {[get_property $pin direction] eq "input"}]
@@ -240,7 +277,8 @@ proc swap_clock_buffer {buffer direction margin setup_cost} {
 }
 
 proc swap_hold_clocks {margin setup_cost slvt_max} {
-  lassign [flavour_counts] total slvt
+  count_flavours $slvt_max
+  set port_registers [port_registers]
   set swapped 0
   set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
@@ -258,17 +296,20 @@ proc swap_hold_clocks {margin setup_cost slvt_max} {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
       if {[llength $driver] != 1} break
       set buffer [get_cells -of_objects $driver]
-      if {![regexp {^BUF} [get_property [get_property $buffer liberty_cell] name]]} break
-      set clock [get_pins -of_objects $buffer -filter "direction == input"]
-      set swap [swap_clock_buffer $buffer $direction $margin $setup_cost]
-      if {$swap eq ""} continue
-      if {[string match *_SL $swap]} {
-        if {$slvt + 1 > $slvt_max * $total} continue
-        incr slvt
+      set master [get_property [get_property $buffer liberty_cell] name]
+      # a macro's clock gate is passed, so that the buffers ahead of it can move the macro's clock
+      if {[regexp {^ICG} $master]} {
+        set clock [get_pins -of_objects $buffer -filter "lib_pin_name == CLK"]
+        incr level -1
+        continue
       }
+      if {![regexp {^BUF} $master]} break
+      set clock [get_pins -of_objects $buffer -filter "direction == input"]
+      set swap [swap_clock_buffer $buffer $direction $margin $setup_cost $port_registers]
+      if {$swap eq "" || ![slvt_fits $swap]} continue
       replace_cell $buffer $swap
       incr swapped
     }
   }
-  puts "eco: $swapped clock buffers swapped for hold"
+  puts "eco: $swapped clock buffers swapped for hold, none above the [dict size $port_registers] port registers"
 }

@@ -2,16 +2,44 @@
 set_wire_rc -clock -layer $cts(wire_layer)
 set block_db [ord::get_db_block]
 
-# The macros' clock pins are taken off clk_core while the tree is built, since the builder would give
-# them a tree of their own, clocked apart from their bank's registers. They join their bank's leaves below.
-set macro_clocks {}
+# Each macro has a clock gate of its own, which is sized for the macro's clock pin and placed beside it. The
+# gates are taken off clk_core while the tree is built, since the builder would balance them as sinks and hang
+# them on leaves, where the gate's delay would come on top of the leaf's. They join the tree one level above.
+set macro_gates {}
+set dbu [$block_db getDbUnitsPerMicron]
 foreach inst [$block_db getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm $cts(macro_clock_pin)]
-    $iterm disconnect
-    lappend macro_clocks $iterm
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $cts(macro_clock_pin)]
+  set gate ""
+  set sinks 0
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    } else {
+      incr sinks
+    }
   }
+  if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]] || $sinks != 1} {
+    error "clock: [$inst getName] has no clock gate of its own"
+  }
+  replace_cell [$gate getName] $cts(macro_gate)
+
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set width [[$gate getMaster] getWidth]
+  set halo [expr {round($floorplan(halo) * $dbu)}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set gate_x [expr {[$box xMin] - $halo - $width}]
+  } else {
+    set gate_x [expr {[$box xMax] + $halo}]
+  }
+  $gate setLocation $gate_x [expr {$y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] disconnect
+  lappend macro_gates [list $gate $pin]
 }
+detailed_placement
+puts "clock: [llength $macro_gates] macro clock gates placed at their pins"
 
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -sink_clustering_enable -dont_use_dummy_load
 
@@ -111,13 +139,15 @@ foreach inst [$block_db getInsts] {
   }
 }
 
-# Each macro goes on the nearest leaf that clocks registers of its bank. Where that leaf is out of reach,
-# because the bank's nearby registers all sit behind clock gates, it goes on the nearest ungated leaf, since
-# a gated leaf would stop the macro's clock. Its pin is then balanced with the registers below.
-foreach iterm $macro_clocks {
-  set macro [$iterm getInst]
+# Each macro gate is fed two levels above the nearest leaf that clocks registers of its bank, and is later
+# delayed to that leaf's arrival, which is where the macro's clock stood when it hung on the leaf itself. Where
+# that leaf is out of reach, because the bank's nearby registers all sit behind clock gates, the nearest
+# ungated leaf serves.
+foreach entry $macro_gates {
+  lassign $entry gate pin
+  set macro [$pin getInst]
   regexp {^gen_bank\\?\[(\d+)} [$macro getName] -> bank
-  lassign [$iterm getAvgXY] found x y
+  lassign [$gate getLocation] x y
   set best ""
   set leaves [dict get $bank_leaves all]
   if {[dict exists $bank_leaves $bank]} {
@@ -128,7 +158,7 @@ foreach iterm $macro_clocks {
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $buffer]
     }
   }
   if {[lindex $best 0] > [expr {round($cts(macro_leaf_reach) * 1000)}]} {
@@ -137,12 +167,21 @@ foreach iterm $macro_clocks {
       lassign [$buffer getLocation] bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
       if {$distance < [lindex $best 0]} {
-        set best [list $distance $net]
+        set best [list $distance $buffer]
       }
     }
   }
-  $iterm connect [lindex $best 1]
-  puts "clock: [$macro getName] on [[lindex $best 1] getName], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um away"
+  set leaf [lindex $best 1]
+  set feed [[$leaf findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  [$gate findITerm CLK] connect $feed
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  dict set macro_reference $gate [clock_sinks [[$leaf findITerm Y] getNet]]
+  puts "clock: [$macro getName] gated by [$gate getName] on [$feed getName], two levels above [$leaf getName], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um away"
 }
 
 set_propagated_clock [all_clocks]
@@ -243,13 +282,24 @@ dict for {driver sinks} $leaves {
   set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
   lappend branches [list [$inst findITerm $input] $sinks leaf]
 }
-foreach iterm $macro_clocks {
-  lappend branches [list $iterm [list [sta::find_pin "[[$iterm getInst] getName]/$cts(macro_clock_pin)"]] macro]
+foreach entry $macro_gates {
+  lassign $entry gate pin
+  lappend branches [list [$gate findITerm CLK] [list [sta::find_pin "[[$pin getInst] getName]/$cts(macro_clock_pin)"]] macro \
+    [dict get $macro_reference $gate]]
 }
 
 set means [lsort -real [lmap branch $branches {mean_arrival [lindex $branch 1]}]]
 set target [lindex $means [expr {int([llength $means] * $cts(balance_quantile))}]]
 puts [format "clock: %d branches from %.1f to %.1f ps, target %.1f ps" [llength $branches] [lindex $means 0] [lindex $means end] $target]
+
+# a macro's branch aims at its reference leaf where that leaf stands later than the common target
+proc branch_target {branch target} {
+  set reference [lindex $branch 3]
+  if {[llength $reference]} {
+    return [expr {max($target, [mean_arrival $reference])}]
+  }
+  return $target
+}
 
 # the first pass stops short and measures each branch's delay per buffer, the later ones use it
 set steps {}
@@ -258,8 +308,9 @@ foreach pass {1 2 3} {
   foreach branch $branches {
     lassign $branch iterm sinks tag
     set mean [mean_arrival $sinks]
+    set aim [branch_target $branch $target]
     set step [expr {[dict exists $steps $iterm] ? [dict get $steps $iterm] : $cts(delay_step)}]
-    set count [expr {$pass == 1 ? int(0.7 * ($target - $mean) / $step) : int(($target - $mean) / $step + 0.5)}]
+    set count [expr {$pass == 1 ? int(0.7 * ($aim - $mean) / $step) : int(($aim - $mean) / $step + 0.5)}]
     if {$count > 0} {
       delay_pin $iterm $count $tag
       dict set before $iterm [list $mean $count]
@@ -279,7 +330,8 @@ puts [format "clock: %d delay buffers, branches now from %.1f to %.1f ps" $::del
 foreach branch $branches {
   lassign $branch iterm sinks tag
   if {$tag eq "macro"} {
-    puts [format "clock: macro %s at %.1f ps" [[$iterm getInst] getName] [mean_arrival $sinks]]
+    puts [format "clock: macro %s at %.1f ps, its reference leaf at %.1f ps" [get_full_name [lindex $sinks 0]] \
+      [mean_arrival $sinks] [branch_target $branch $target]]
   }
 }
 

@@ -124,6 +124,9 @@ set cts(hold_buffers) {HB*xp67_ASAP7_75t_*}
 set cts(hold_fix_buffer) HB4xp67_ASAP7_75t_R
 set cts(hold_fix_setup_cost) 180
 set cts(macro_clock_pin) clk
+# At SS the macro's clock pin (25 fF) and a short wire take an ICGx4 edge to about 85 ps and an ICGx8DC
+# edge to about 45 ps, near that of the leaf buffers that clocked the macros before they were gated.
+set cts(macro_gate) ICGx8DC_ASAP7_75t_L
 set cts(macro_leaf_reach) 30.0
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(delay_step) 20.0
