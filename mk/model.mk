@@ -4,8 +4,8 @@
 MODEL_BUILD := build/model
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
-MODEL_NAMES := llc_messages llc_pipeline llc_pipeline_eco
-MODEL_WEAK_NAMES := llc_messages_weak llc_pipeline_weak llc_pipeline_eco_weak
+MODEL_NAMES := llc_messages llc_pipeline
+MODEL_WEAK_NAMES := llc_messages_weak llc_pipeline_weak llc_pipeline_dirty_weak
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection off --colour off
 
 model-tool:
@@ -24,18 +24,9 @@ $(MODEL_BUILD)/llc_pipeline_weak.m: model/llc_pipeline.m | $(MODEL_BUILD)
 	sed 's/WEAK_REQUEST_ORDER: false;/WEAK_REQUEST_ORDER: true;/' $< > $@
 	grep -q 'WEAK_REQUEST_ORDER: true;' $@
 
-# release 1.2's pipeline model, from the patched sources. eco-sources rewrites them on every run,
-# so the copy is replaced only when its content changed.
-$(MODEL_BUILD)/llc_pipeline_eco.m: eco-sources | $(MODEL_BUILD)
-	@test -f $(ECO_SRC)/model/llc_pipeline.m || { echo "model: $(ECO_SRC)/model/llc_pipeline.m is missing"; exit 1; }
-	@cmp -s $(ECO_SRC)/model/llc_pipeline.m $@ || cp $(ECO_SRC)/model/llc_pipeline.m $@
-
-$(MODEL_BUILD)/llc_pipeline_eco_weak.m: $(MODEL_BUILD)/llc_pipeline_eco.m
+$(MODEL_BUILD)/llc_pipeline_dirty_weak.m: model/llc_pipeline.m | $(MODEL_BUILD)
 	sed 's/WEAK_DIRTY_BYPASS: false;/WEAK_DIRTY_BYPASS: true;/' $< > $@
 	grep -q 'WEAK_DIRTY_BYPASS: true;' $@
-
-$(MODEL_BUILD)/llc_pipeline_eco.c: $(MODEL_BUILD)/llc_pipeline_eco.m | model-tool
-	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.c: model/%.m | $(MODEL_BUILD) model-tool
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -70,9 +61,7 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES) $(MODEL_WEAK_NAMES))
 	$(call model_pass,llc_pipeline)
 	$(call model_fail,llc_messages_weak,read returned stale data)
 	$(call model_fail,llc_pipeline_weak,issued out of arrival order)
-	$(call model_pass,llc_pipeline_eco)
-	$(call model_fail,llc_pipeline_eco_weak,dirty victim bypassed)
+	$(call model_fail,llc_pipeline_dirty_weak,dirty victim bypassed)
 
 .SECONDARY: $(foreach name,$(MODEL_NAMES) $(MODEL_WEAK_NAMES),$(MODEL_BUILD)/$(name).c) \
-	$(MODEL_BUILD)/llc_messages_weak.m $(MODEL_BUILD)/llc_pipeline_weak.m \
-	$(MODEL_BUILD)/llc_pipeline_eco.m $(MODEL_BUILD)/llc_pipeline_eco_weak.m
+	$(MODEL_BUILD)/llc_messages_weak.m $(MODEL_BUILD)/llc_pipeline_weak.m $(MODEL_BUILD)/llc_pipeline_dirty_weak.m

@@ -16,37 +16,27 @@ test-early: ci-place
 ci-vt: ci-place
 	$(MAKE) --no-print-directory vt-share vt-share-fails VT_DB=$(PLACED_ODB)
 
-test: test-function test-eco ci-layout ci-vt four-state four-state-fails
+test: test-function ci-layout ci-vt four-state four-state-fails
 
-# The whole sign-off: release 1.1 from whatever the build folder lacks to GDS, its ECO to release 1.2, every
-# check of the sign-off command on both, then the project's own scripts. Every step runs, and any failure
-# fails. The record check compares each run's figures with runs/signoff.csv; make record renews that file
+# The whole sign-off: the flow to GDS from whatever the build folder lacks, every check of the sign-off
+# command, then the project's own scripts on the routed design. Every step runs, and any failure fails.
+# The record check compares the run's figures with runs/signoff.csv, and make record renews that file
 # after a change that moves them.
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
 OWN_CHECKS := check-floorplan-routed check-floorplan-routed-fails vt-share-routed check-spares check-spares-fails four-state four-state-netlist \
 	four-state-netlist-fails scan-shift farthest-bank farthest-bank-fails rate-depth16 rate-depth16-fails handoff \
-	handoff-check base-digest-fails check-spares-eco check-spares-eco-fails four-state-netlist-eco farthest-bank-eco eco-paths
+	handoff-check macro-duty macro-clock permission-paths
 
-.PHONY: signoff signoff-run signoff-own record check-floorplan-routed vt-share-routed farthest-bank farthest-bank-fails
+.PHONY: signoff signoff-own record check-floorplan-routed vt-share-routed farthest-bank farthest-bank-fails permission-paths
 SIGNOFF_CORES ?= 14
-SIGNOFF_ECO_OUT := $(SIGNOFF_OUT)/$(BLOCK)_eco
-signoff: gds eco-gds eco-synth
+signoff: gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
-# $(call signoff_both,EXTRA FLAGS)
-signoff_both = status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(1) --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(1) --out $(SIGNOFF_ECO_OUT) || status=1; \
-	exit $$status
-
-signoff-run:
-	@$(call signoff_both,)
-
-record: gds eco-gds eco-synth
-	@$(call signoff_both,--record)
+record: gds
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/$(BLOCK)
 
 signoff-own:
 	@status=0; \
@@ -85,27 +75,14 @@ farthest-bank-fails:
 	@grep -qx 'farthest_bank: FAIL' $(FAR_CASE)/check.log
 	@echo "farthest_bank failed on the bad case, as it must"
 
-# the own checks that read the ECO's layout and its sign-off parasitics
-farthest-bank-eco: | $(ECO_DIR)/reports
-	$(MAKE) --no-print-directory farthest-bank FINAL_ODB=$(ECO_ODB) SIGNOFF_SPEF=$(SIGNOFF_ECO_OUT)/parasitics/SS.spef \
-		REPORTS=$(ECO_DIR)/reports
-
-four-state-netlist-eco:
-	$(MAKE) --no-print-directory four-state-netlist FOUR_STATE_NETLIST=$(ECO_DIR)/6_final.v \
-		FOUR_STATE_NETLIST_DIR=$(CHECKS_DIR)/four_state_netlist_eco
-
-# Slack of the paths that release 1.2 changes, before and after, at SS and at FF. It is a report: sign-off
-# judges every path, and this fails only when it cannot run.
-# $(call eco_paths,DATABASE,PARASITICS,CORNER,REPORTS)
-eco_paths = PATHS_DB=$(abspath $(1)) SPEF=$(abspath $(2)) CORNER=$(3) FLOW_DIR=$(CURDIR)/flow \
-	BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(4)) openroad -no_init -exit scripts/eco_paths.tcl
-eco-paths: | $(ECO_DIR)/reports
-	@set -o pipefail; \
-	$(call eco_paths,$(FINAL_ODB),$(SIGNOFF_OUT)/$(BLOCK)/parasitics/SS.spef,slow,$(ECO_DIR)/reports) | grep '^eco_paths' \
-		| tee $(ECO_DIR)/reports/eco_paths_release_SS.txt; \
-	$(call eco_paths,$(ECO_ODB),$(SIGNOFF_ECO_OUT)/parasitics/SS.spef,slow,$(ECO_DIR)/reports) | grep '^eco_paths' \
-		| tee $(ECO_DIR)/reports/eco_paths_eco_SS.txt; \
-	$(call eco_paths,$(FINAL_ODB),$(SIGNOFF_OUT)/$(BLOCK)/parasitics/FF.spef,fast,$(ECO_DIR)/reports) | grep '^eco_paths' \
-		| tee $(ECO_DIR)/reports/eco_paths_release_FF.txt; \
-	$(call eco_paths,$(ECO_ODB),$(SIGNOFF_ECO_OUT)/parasitics/FF.spef,fast,$(ECO_DIR)/reports) | grep '^eco_paths' \
-		| tee $(ECO_DIR)/reports/eco_paths_eco_FF.txt
+# Slack of the bypass permission from the predictor's bypass_ok_q to each bank's macro pins, setup at SS and
+# hold at FF, on the parasitics that the sign-off run extracted. It is a report and fails only when it cannot
+# run, since sign-off judges every path.
+# $(call permission_paths,PARASITICS,CORNER)
+permission_paths = PATHS_DB=$(abspath $(FINAL_ODB)) SPEF=$(abspath $(1)) CORNER=$(2) FLOW_DIR=$(CURDIR)/flow \
+	BLOCK_SETUP=$(CURDIR)/$(SETUP) REPORTS=$(abspath $(REPORTS)) openroad -no_init -exit scripts/permission_paths.tcl
+permission-paths: | $(REPORTS)
+	@set -o pipefail; $(call permission_paths,$(SIGNOFF_OUT)/$(BLOCK)/parasitics/SS.spef,slow) \
+		| grep '^permission_paths' | tee $(REPORTS)/permission_paths_SS.txt
+	@set -o pipefail; $(call permission_paths,$(SIGNOFF_OUT)/$(BLOCK)/parasitics/FF.spef,fast) \
+		| grep '^permission_paths' | tee $(REPORTS)/permission_paths_FF.txt

@@ -22,20 +22,3 @@ check-spares-fails:
 	@grep '^spares:' $(SPARE_CASE)/check.log
 	@grep -q '^spares: the layout has no spare cells' $(SPARE_CASE)/check.log
 	@echo "check_spares failed on the bad case, as it must"
-
-# On the ECO, the spares that its list uses must be connected exactly as listed and every other one free.
-.PHONY: check-spares-eco check-spares-eco-fails
-check-spares-eco:
-	@if [ ! -f $(ECO_ODB) ]; then echo "check-spares-eco: no ECO database $(ECO_ODB)"; exit 1; fi
-	ECO_LIST=$(ECO_LIST) $(call check_spares,$(ECO_ODB))
-
-# the same list must fail on release 1.1, where none of its spares is connected
-SPARE_ECO_CASE = $(CHECKS_DIR)/spares_eco_on_release
-check-spares-eco-fails:
-	@if [ ! -f $(FINAL_ODB) ]; then echo "check-spares-eco-fails: no routed database $(FINAL_ODB)"; exit 1; fi
-	@mkdir -p $(SPARE_ECO_CASE)
-	@if ECO_LIST=$(ECO_LIST) $(call check_spares,$(FINAL_ODB)) > $(SPARE_ECO_CASE)/check.log 2>&1; then \
-		echo "check_spares passed the ECO list on a layout without the ECO"; exit 1; fi
-	@grep -c '^spares: .* as listed$$' $(SPARE_ECO_CASE)/check.log | sed 's/^/connections missing: /'
-	@grep -q '^spares: FAIL' $(SPARE_ECO_CASE)/check.log
-	@echo "check_spares failed on the bad case, as it must"

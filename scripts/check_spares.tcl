@@ -42,63 +42,6 @@ if {[dict size $rows] != 4} {
   fault "found [dict size $rows] tag rows, not 4"
 }
 
-# Spares that a change uses, from its list: each one's output net, inputs and loads. Every other spare must
-# still be free.
-set used [dict create]
-if {[info exists ::env(ECO_LIST)]} {
-  proc spare_gate {spare net inputs loads} {
-    dict set ::used $spare [list $net $inputs $loads]
-  }
-  proc move_loads {loads driver} {}
-  proc reroute_nets {names} {}
-  source $::env(ECO_LIST)
-}
-
-proc pin_net_name {pin} {
-  if {[string match net:* $pin]} {
-    return [string range $pin 4 end]
-  }
-  set slash [string last / $pin]
-  set inst [$::block_db findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return ""
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return ""
-  }
-  return [[$iterm getNet] getName]
-}
-
-proc check_used {inst} {
-  set name [$inst getName]
-  lassign [dict get $::used $name] net_name inputs loads
-  set listed [dict create {*}$inputs]
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set net [$iterm getNet]
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm isClocked]} continue
-    set on [expr {$net eq "NULL" ? "" : [$net getName]}]
-    if {[$iterm isOutputSignal]} {
-      if {$on ne $net_name} {
-        fault "$name/$pin drives '$on', not $net_name as listed"
-      }
-    } elseif {[dict exists $listed $pin]} {
-      set want [pin_net_name [dict get $listed $pin]]
-      if {$want eq "" || $on ne $want} {
-        fault "$name/$pin is on '$on', not on the net of [dict get $listed $pin] as listed"
-      }
-    } elseif {![string match $::spare(prefix)_*_low $on]} {
-      fault "$name/$pin is on '$on', not on its tie as the list leaves it"
-    }
-  }
-  foreach load $loads {
-    if {[pin_net_name $load] ne $net_name} {
-      fault "$load is not on $net_name as listed"
-    }
-  }
-}
-
 # spares by group, from the instance name spare_REGION_NUMBER_KIND
 set expected {}
 foreach {kind cell copies} $spare(cells) {
@@ -106,8 +49,6 @@ foreach {kind cell copies} $spare(cells) {
 }
 set groups {}
 set kinds {}
-set free {}
-set used_by_region {}
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
   if {![string match $spare(prefix)_* $name]} continue
@@ -132,7 +73,6 @@ foreach inst [$block_db getInsts] {
     }
   }
   if {$kind eq "tie"} {
-    dict incr free [list $region $kind]
     if {$master ne $spare(tie)} {
       fault "$name is a $master, not a $spare(tie)"
     }
@@ -146,14 +86,7 @@ foreach inst [$block_db getInsts] {
     fault "$name is a $master, not a [lindex [dict get $expected $kind] 0]"
   }
 
-  # a used spare as listed; any other with its output open, data inputs on the group's tie and the flop's
-  # clock on the core clock
-  if {[dict exists $used $name]} {
-    check_used $inst
-    dict lappend used_by_region $region "$name $kind"
-    continue
-  }
-  dict incr free [list $region $kind]
+  # outputs open, data inputs on the group's tie, the flop's clock on the core clock
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -182,11 +115,6 @@ foreach inst [$block_db getInsts] {
 if {![dict size $groups]} {
   fault "the layout has no spare cells"
 }
-foreach name [dict keys $used] {
-  if {[$block_db findInst $name] eq "NULL"} {
-    fault "$name is listed as used but is not in the layout"
-  }
-}
 
 # every group complete
 dict for {group members} $groups {
@@ -206,12 +134,7 @@ dict for {group members} $groups {
   }
 }
 
-# spares used, then those left free, by region and kind
-dict for {region members} $used_by_region {
-  foreach member $members {
-    puts "used: $region [lindex $member 1] [lindex $member 0]"
-  }
-}
+# table by region and kind
 set regions [lsort -unique [lmap key [dict keys $kinds] {lindex $key 0}]]
 set columns [concat tie [dict keys $expected]]
 puts [format "%-14s %6s %s" region groups [join [lmap kind $columns {format %6s $kind}] ""]]
@@ -220,7 +143,7 @@ foreach region $regions {
   set count [llength [lsearch -all -regexp [dict keys $groups] "^${region}_\\d+\$"]]
   set line [format "%-14s %6d " $region $count]
   foreach kind $columns {
-    set cells [expr {[dict exists $free [list $region $kind]] ? [dict get $free [list $region $kind]] : 0}]
+    set cells [expr {[dict exists $kinds [list $region $kind]] ? [dict get $kinds [list $region $kind]] : 0}]
     append line [format %6d $cells]
     incr total $cells
   }
@@ -232,9 +155,8 @@ foreach inst [$block_db getInsts] {
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *DECAP* [$master getName]]} continue
   incr placed
 }
-set used_count [llength [concat {*}[dict values $used_by_region]]]
-puts [format "spares: %d groups, %d cells, %.2f%% of %d placed cells; %d used, %d left free" [dict size $groups] \
-  [expr {$total + $used_count}] [expr {100.0 * ($total + $used_count) / max($placed, 1)}] $placed $used_count $total]
+puts [format "spares: %d groups, %d cells, %.2f%% of %d placed cells" [dict size $groups] $total \
+  [expr {100.0 * $total / max($placed, 1)}] $placed]
 
 foreach message $faults {
   puts "spares: $message"

@@ -32,35 +32,13 @@ for points in groups.values():
     ys = [point[1] for point in points]
     box = pya.DBox(min(xs) - 1.5, min(ys) - 1.5, max(xs) + 1.5, max(ys) + 1.5)
     top.shapes(marker).insert(box)
-
-
-def show_marker(source, colour):
-    props = pya.LayerPropertiesNode()
-    props.source = source
-    props.fill_color = colour
-    props.frame_color = colour
-    props.dither_pattern = 0
-    view.insert_layer(view.end_layers(), props)
-
-
-show_marker("1000/0@1", 0xFFFFFF)
+props = pya.LayerPropertiesNode()
+props.source = "1000/0@1"
+props.fill_color = 0xFFFFFF
+props.frame_color = 0xFFFFFF
+props.dither_pattern = 0
+view.insert_layer(view.end_layers(), props)
 print("layout_picture: %d spare groups marked" % len(groups))
-
-# With a change's list, the spares that it uses are marked red, each as a 4 um box around the cell.
-if os.environ.get("PICTURE_ECO_LIST"):
-    with open(os.environ["PICTURE_ECO_LIST"]) as list_file:
-        used = re.findall(r"^spare_gate (\S+)", list_file.read(), re.M)
-    cells = dict((name, (int(x) / units, int(y) / units)) for name, x, y in
-                 re.findall(r"^\s*- (spare_\S+) \S+ .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.M))
-    missing = [name for name in used if name not in cells]
-    if not used or missing:
-        raise SystemExit("layout_picture: used spares not in the DEF: %s" % (missing or "none listed"))
-    used_layer = layout.layer(pya.LayerInfo(1001, 0, "used spares"))
-    for name in used:
-        x, y = cells[name]
-        top.shapes(used_layer).insert(pya.DBox(x - 2.0, y - 2.0, x + 2.0, y + 2.0))
-    show_marker("1001/0@1", 0xFF2020)
-    print("layout_picture: %d used spares marked" % len(used))
 
 view.max_hier()
 view.zoom_fit()
