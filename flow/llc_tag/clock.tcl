@@ -327,6 +327,50 @@ foreach pass {1 2 3} {
 }
 set means [lsort -real [lmap branch $branches {mean_arrival [lindex $branch 1]}]]
 puts [format "clock: %d delay buffers, branches now from %.1f to %.1f ps" $::delay_buffers [lindex $means 0] [lindex $means end]]
+
+# A whole delay buffer is 20 to 34 ps at SS, so a macro can land that far from its aim. The gate and the
+# delay buffers ahead of it then take the threshold-voltage flavours that land the macro nearest its aim.
+proc flavour {cell vt} {
+  return [regsub {_ASAP7_75t_\w+$} $cell _ASAP7_75t_$vt]
+}
+
+foreach branch $branches {
+  lassign $branch iterm sinks tag
+  if {$tag ne "macro"} continue
+  set aim [branch_target $branch $target]
+  set gate [$iterm getInst]
+  set delays {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match macro_delay_* [$driver getName]]} break
+    lappend delays $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set best ""
+  foreach gate_vt {L R SL} {
+    foreach delay_vt [expr {[llength $delays] ? {L R SL} : {L}}] {
+      replace_cell [$gate getName] [flavour $cts(macro_gate) $gate_vt]
+      foreach delay $delays {
+        replace_cell [$delay getName] [flavour $cts(delay_buffer) $delay_vt]
+      }
+      set miss [expr {abs([mean_arrival $sinks] - $aim)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $gate_vt $delay_vt]
+      }
+    }
+  }
+  lassign $best miss gate_vt delay_vt
+  replace_cell [$gate getName] [flavour $cts(macro_gate) $gate_vt]
+  foreach delay $delays {
+    replace_cell [$delay getName] [flavour $cts(delay_buffer) $delay_vt]
+  }
+}
 foreach branch $branches {
   lassign $branch iterm sinks tag
   if {$tag eq "macro"} {
