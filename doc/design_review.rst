@@ -2,12 +2,14 @@ Design review
 =============
 
 The plan was reviewed against the requirements by reading it and working
-concrete cases through it step by step. The faults found, with their fixes,
-are listed below. Every fix is in the plan and, where it shows at the ports,
-in the interface specification. A row stays open until every test or run
-that covers it exists and passes. The bench runs and models named here pass
-as of the README's commit. The sign-off checks are those of run r16, which
-is signed off.
+concrete cases through it step by step, and every later change of the
+architecture was reviewed in the same way. The faults found, with their
+fixes, are listed below by release. Every fix is in the plan
+and, where it shows at the ports, in the interface specification. A row
+stays open until every test or run that covers it exists and passes. The
+rows of the first table were closed by run r16, which signed off release
+1.0, and the sign-off figures in them are that run's unless another run is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +335,105 @@ closed by run r25, whose ECO sign-off run and own checks passed.
        database and committed, is checked by the ECO stage before any change.
      - the digest check, seen to fail on a database with one cell moved
      - closed, run r25
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (Plan of llc_tag, section Release 1.3) was reviewed
+in the same way. It is an all-layer revision that carries release 1.2's
+function in its RTL and gates the clock of every macro, to bring the power at
+the workload from 116.9 mW to at most 99 mW, with every other target held at
+800 MHz and the bench and reference model locked. The enables were found
+sound. Every macro chip enable is built from early terms (the initialization
+sweep, the read slot and the write slot), which cover parity repair, the
+merge, forwarding and same-set ordering, and the reset term of the gates
+(R6) keeps a reset in mid-traffic safe.
+
+Rows S2 and S4 come from the review of an earlier plan for release 1.3,
+which closed one layout at 900 MHz as well as 800 MHz. That grade was set
+aside because at 1.111 ns about 3,900 of release 1.1's 26,347 endpoints
+would fail, in classes that already sit within 25 ps of zero at 800 MHz, and
+the U loop would miss by about 31 ps with no stage to spare in the 6-cycle
+bound. S2 and S4 hold for any all-layer revision and were taken into the
+present plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - P1
+     - Each gated macro's clock must land within a few ps of release 1.1's
+       arrival. The U-stage write data into the tag macros had +4.0 ps of
+       setup at SS, and hold at FF on the macro inputs went from -4.2 to
+       +5.2 ps only when the clock buffers ahead of bank 2's replacement
+       macro were swapped (run r23). An ``ICGx1`` on a macro's clock pin
+       gives an edge far over the 60 ps clock-pin limit, and the clock stage
+       only delays branches that arrive early, so a gate hung on a leaf
+       clocks its macro late. Hold at FF then fails across the macro
+       inputs, and the write-data pins cannot take hold buffers on a path
+       with 4 ps of setup. The plan as first written named the bypass
+       permission (+89.9 ps in release 1.1) as the tight class, not the U
+       write data.
+     - high
+     - Each macro gate is sized for its pin, placed beside it and fed from
+       the tree one level above the leaves, then delayed so that the
+       macro's clock arrival lands on release 1.1's within a few ps at SS
+       and FF. After the clock stage, before routing, each macro's arrival,
+       the setup of the U class into ``wd_in``, ``we_in`` and ``ce_in`` at
+       SS, and hold at the macro inputs at FF are reported for each bank
+       (Plan of llc_tag, section Clock trees).
+     - the clock stage's report of the macros of each bank, and the
+       sign-off slack
+     - open
+   * - P2
+     - Release 1.3's bench and reference model, which check release 1.2's
+       function, are locked. The commits of releases 1.1 and 1.2 carry
+       release 1.1's bench at the same path, so a rebuild of either beside
+       the present lock fails the ``lock`` check, and the README's recipe
+       for rebuilding a release ends in SIGNOFF FAIL.
+     - medium
+     - None in the design. The README states that such a rebuild fails
+       ``lock`` on those two files alone and that every other check is as
+       signed. Release 1.2 is run again from a clean checkout of a0508d2
+       before the bench is locked, and that run is its record.
+     - README, release table
+     - open
+   * - S2
+     - A failing bench item is listed in ``tb/pending`` and a missed target
+       of the sign-off configuration in ``signoff/pending``. With both files
+       present the sign-off command refuses to run ("two lists of open
+       items"), which is the ordinary state while a revision closes.
+     - medium
+     - One list. With the bench locked, every open item, goals and slack
+       included, stands in ``tb/pending``, whose locked row ``*`` admits
+       any item, and no ``signoff/pending`` is written.
+     - every sign-off run, with one list of open items (``tb/pending``) and
+       no ``signoff/pending`` beside it
+     - open
+   * - S4
+     - The outline is frozen, and the floorplan check fails when the
+       synthesized cells and the macros are more than half a point from 53%
+       of the core. Release 1.1's synthesis leaves about 306 um2 (4%) of
+       cell area below that bound, and the macro gates, their enables and
+       any logic duplicated for speed add to it.
+     - medium
+     - Starting utilization stays within half a point of 53% in the frozen
+       outline, so the synthesized cells have a budget of about 7,893 um2
+       (0.535 x 62,006.9 - 25,280.6), checked at the first synthesis.
+     - floorplan check on the first synthesis, with utilization within
+       half a point of 53% in the frozen outline and synthesized cell area
+       within about 7,893 um2
+     - open
+
+Lesser points taken into the plan: the power check takes the whole workload
+run, with the initialization sweep in which every macro is clocked (about
+1 mW), and power is judged only on the final netlist, so each bank's macro
+clock duty is estimated from the workload's activity before the long runs.
+The write data and the write-slot address are launched by U-stage
+registers, not by T.

@@ -324,43 +324,59 @@ Power
 -----
 
 Power is estimated at full rate on the assumed SRAM figures, 3 mW for each
-256x128 macro and 2 mW for each 256x64. These figures are assumptions, and
-every total built on them is an estimate.
+256x128 macro and 2 mW for each 256x64, 56 mW (89 mA at 0.63 V) for the 20
+macros. These figures are assumptions, and every total built on them is an
+estimate. The fakeram view adds the macros' own pin power, most of it at the
+clock pins, which it charges at both edges of every cycle whether or not the
+macro is enabled.
 
-==============================  =================  ==========================
-item                            power              basis
-==============================  =================  ==========================
-16 tag macros (256x128)         48 mW              3 mW each, assumed
-4 replacement macros (256x64)   8 mW               2 mW each, assumed
-macros together                 56 mW (89 mA)      at 0.63 V
-whole block at the workload     116.9 mW           sign-off power analysis at
-                                                   SS with the workload run's
-                                                   activity (run r23)
-of which macros                 102.7 mW           the assumed figures added
-                                                   to the macro models' own
-of which clock tree             4.8 mW
-of which other cells            9.4 mW             registers 5.0, logic 4.4
-==============================  =================  ==========================
+The sign-off power analysis runs at SS with the activity of the workload run.
+Release 1.1 drew 116.9 mW in run r23, of which the macros drew 102.7 mW, the
+assumed figures and the fakeram view's own together:
 
-The macro rows draw about 2.1 W/mm2, the highest density in the block, and the
-block's supply mesh is sized for it.
+==============================  =====================
+group                           release 1.1 (run r23)
+==============================  =====================
+macro clock pins                43.2 mW
+other macro pins                3.5 mW
+SRAM, assumed                   56.0 mW
+clock tree and clock gates      4.8 mW
+registers                       5.0 mW
+logic                           4.4 mW
+total                           116.9 mW
+==============================  =====================
+
+Release 1.3 gates the clock of every macro, and must draw at most 99 mW at
+the workload. Each of the 20 macros has a clock gate of its own, beside its
+clock pin, which passes only the edges in its bank's read slot, its write
+slot and the initialization sweep after a core reset. A tag macro's gate
+takes the write slot only when the op in stage U can write a tag. The saving
+is made at the macro clock pins, while the gates and their enables add to
+the clock tree and the logic. The assumed SRAM figures are full-rate figures
+and are kept unchanged with the clocks gated.
+
+The macro rows draw about 2.1 W/mm2 on the assumed figures, the highest
+density in the block, and the block's supply mesh is sized for it.
 
 Release 1.2
 -----------
 
-Release 1.2 changes one rule and the version: a dirty L2 victim is never
+Release 1.2 changed one rule and the version: a dirty L2 victim is never
 bypassed, so the block no longer sends ``BYPASS``, and ``ID`` reads
 0x4C54_0102 (Interface of llc_tag). A bypassed dirty victim became a memory
 write at once, while an insert defers it and can absorb later writes, and the
-predictor is meant to skip dead clean blocks. The change is made in metal
+predictor is meant to skip dead clean blocks. The change was made in metal
 alone, on the spare cells of release 1.1, so it fits release 1.1's wafers.
-Its figures come from run r24 (``runs/r24_release_1_2.rst``).
+Its figures come from runs r24 and r25 (``runs/r24_release_1_2_eco.rst`` and
+``runs/r25_release_1_2_signoff.rst``). The ECO's scripts, list and digest,
+and the make targets named below, are at commit 1703764 and are no longer in
+the present sources.
 
-The ECO starts from release 1.1's final database, checks its base layers
+The ECO started from release 1.1's final database, checked its base layers
 against the digest in ``eco/release_1_1.digest`` (run r23's database, 227,514
 instances with their masters, places and orientations, fill included), and
-connects ten spares as ``eco/release_1_2.tcl`` lists them. No cell is added,
-removed, moved or resized.
+connected ten spares as ``eco/release_1_2.tcl`` lists them. No cell was
+added, removed, moved or resized.
 
 ==============================  ==============  ======  =======================================
 spare                           region          cell    function
@@ -377,24 +393,23 @@ spare_grid_28_nor2_1            grid            NOR2    read of address 0x000 ac
 spare_grid_19_mux2              grid            AO22    ``r_data_q[1]`` next state OR that read
 ==============================  ==============  ======  =======================================
 
-Every AO22 has one input pair left on its group's tie, so it acts as a
-two-input AND, or as a two-input OR with each pair's inputs joined. After the
-change 1,250 spares are free: every group keeps its flop, inverters, buffers,
-AOI21, OAI21 and XOR2, and the spares taken are one NAND2 from bank1_update
-and three from the grid, one NOR2 from the grid, and one AO22 each from
+Every AO22 kept one input pair on its group's tie, so it acted as a
+two-input AND, or as a two-input OR with each pair's inputs joined. After the change
+1,250 spares were free: every group kept its flop, inverters, buffers, AOI21,
+OAI21 and XOR2, and the spares taken were one NAND2 from bank1_update and
+three from the grid, one NOR2 from the grid, and one AO22 each from
 bank1_update, bank2_channel, bank3_channel and two grid groups. ``make
-check-spares-eco`` prints the table by region and kind.
+check-spares-eco`` printed the table by region and kind.
 
-The stage routes 40 nets again: the 33 that the change connects differently
+The ECO routed 40 nets again: the 33 that the change connected differently
 (23 existing nets and 10 new ones) and seven neighbours (sign-off's frozen
-check counts 39 rerouted). Every other net is held
-as fixed wiring during the route and keeps its wire exactly, which the DEFs of
-both releases confirm net by net. The router does not hold a new wire to
-corner spacing against a held one, so the seven neighbours, found by
-sign-off's routing check in runs r24 and r25, are named in the change's list
-and routed with it.
-Comparing the two GDS files layer by layer (``scripts/compare_masks.py``),
-the masks that change are M1 to M7 and V1 to V6 (run r25):
+check counted 39 rerouted). Every other net was held as fixed wiring during
+the route and kept its wire exactly, which the DEFs of both releases confirm
+net by net. The router does not hold a new wire to corner spacing against a
+held one, so the seven neighbours, found by sign-off's routing check in runs
+r24 and r25, were named in the change's list and routed with it. Compared
+layer by layer (``scripts/compare_masks.py``), the two GDS files differed in
+M1 to M7 and V1 to V6 (run r25):
 
 =====  ========  ==========  =====  ========  ==========
 layer  polygons  area (um2)  layer  polygons  area (um2)
@@ -408,20 +423,20 @@ M6     19        7.567       V6     2         0.002
 M7     1         0.008
 =====  ========  ==========  =====  ========  ==========
 
-V0, V7, M8, V8, M9 and every base layer are unchanged. M1 changes only where
-new vias land on the spares' pins. The change reaches M5 to M7 because three
+V0, V7, M8, V8, M9 and every base layer were unchanged. M1 changed only where
+new vias land on the spares' pins. The change reached M5 to M7 because three
 of the changed nets are long: the bypass permission runs from its flop on the
 east side of the band to bank 0 and bank 2 on the west side, bank 2's branch
 runs 100 um north, and bank 2's dirty flag runs about 100 um to its gate. The
 router takes such runs on M5 and M6, as release 1.1's own route did. Keeping
-the change below M5 would need the changed nets limited to M2 to M4, which was
-not tried.
+the change below M5 would have needed the changed nets limited to M2 to M4,
+which was not tried.
 
-A chip team takes these views of release 1.2 again (``make views-compare``
-builds both sets and compares them, run r24):
+Release 1.2 changed every view but the SDC files. ``make views-compare``
+built the views of both releases and compared them (run r24):
 
 ===============  =========  =============================================================
-view             in 1.2     what differs
+view             in 1.2     what differed from 1.1
 ===============  =========  =============================================================
 GDS              differs    the metal and via masks above, by construction
 netlist          differs    ten spares connected, 33 nets connected differently
@@ -435,13 +450,13 @@ Liberty          differs    setup of ``cfg_araddr`` at ``clk_cfg`` up to 42.6 ps
 SDC              equal      both modes
 ===============  =========  =============================================================
 
-The longer AXI4-Lite setup stays inside its budget (1.1 ns at ``clk_cfg``'s
-2.5 ns period, and sign-off passes slack at every corner). No arc was added or
-removed.
+The longer AXI4-Lite setup stayed inside its budget (1.1 ns at ``clk_cfg``'s
+2.5 ns period, and sign-off passed slack at every corner). No arc was added
+or removed.
 
-The paths that the change touches, timed at SS (setup) and FF (hold) on each
-release's sign-off parasitics with ``make eco-paths`` (run r25). Each figure
-is the worst slack of the group.
+The paths that the change touched were timed at SS (setup) and FF (hold) on
+each release's sign-off parasitics with ``make eco-paths`` (run r25). Each
+figure is the worst slack of the group.
 
 ===================================  ==========  ==========  ==========  ==========
 path group                           SS 1.1      SS 1.2      FF 1.1      FF 1.2
@@ -458,11 +473,72 @@ bank 2 update loop (farthest bank)   +199.0 ps   +198.9 ps   +52.4 ps    +52.4 p
 ``ID`` read data bit 1               +714.7 ps   +671.3 ps   +32.9 ps    +51.1 ps
 ===================================  ==========  ==========  ==========  ==========
 
-The gate on each bank's permission costs 48 to 97 ps of setup slack, more
-than the gate's own delay, because a spare with unit drive now drives the
-branch's buffer or its long wire: bank 2's AND gate sits 35 um from the two
-buffers that it drives. Bank 2 keeps the least, +11.8 ps. The dirty flags now
-reach the macro pins through the permission's tree and keep at least
-+189.9 ps. Hold on these paths only improves. Every path is met, so no repair
-was needed; a spare buffer after bank 2's gate is the first repair to try if a
-later change needs the margin.
+The gate on each bank's permission cost 48 to 97 ps of setup slack, more
+than the gate's own delay, because a spare with unit drive then drove the
+branch's buffer or its long wire. Bank 2's AND gate sits 35 um from the two
+buffers that it drives, and bank 2 kept the least, +11.8 ps. The dirty flags
+reached the macro pins through the permission's tree and kept at least
++189.9 ps. Hold on these paths only improved. Every path was met, so no
+repair was needed.
+
+Release 1.3
+-----------
+
+Release 1.3 is an all-layer revision. Its RTL carries release 1.2's
+function, so a dirty L2 victim is never bypassed and ``ID`` reads
+0x4C54_0102 as in release 1.2. The revision gates the clock of each macro to
+cut the power at the workload (see Power). The ports, pin order, outline, keep-out and port budgets
+are those of releases 1.1 and 1.2. The spare cells are placed by the same
+rules (see Spare cells), at places of their own.
+
+Every layer changes, so every view must be taken again. ``make handoff``
+writes them to ``build/llc_tag/handoff/``:
+
+==============================  =========================================
+view                            files
+==============================  =========================================
+GDS                             ``llc_tag.gds``
+LEF abstract                    ``llc_tag.lef``
+Liberty at SS, TT and FF        ``llc_tag_SS.lib``, ``llc_tag_TT.lib``,
+                                ``llc_tag_FF.lib``
+netlist                         ``llc_tag.v``
+SPEF                            ``llc_tag.spef``
+SDC of each mode                ``llc_tag_func.sdc``, ``llc_tag_shift.sdc``
+==============================  =========================================
+
+The two SDC files are the same as those of releases 1.1 and 1.2, and are
+taken with the rest so that the set is complete. Release 1.3 does not fit the wafers of
+release 1.1 or 1.2. The figures in these notes that name runs r16 to r25
+were measured on releases 1.0 to 1.2.
+
+Rebuilding releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The present sources build release 1.3 alone. Releases 1.1 and 1.2 are
+rebuilt from their own commits, in a fresh clone with an empty build folder.
+Release 1.1's flow is at commit bc68f9d:
+
+.. code-block:: sh
+
+   git clone REPOSITORY llc_tag_1_1
+   cd llc_tag_1_1
+   git checkout bc68f9d
+   make signoff
+
+Release 1.2 is rebuilt the same way at commit 1703764. Its ``make signoff``
+builds release 1.1 to GDS, makes the ECO on that database, runs the sign-off
+command on both releases and then the own checks of both.
+
+Note that such a rebuild today fails the sign-off command's ``lock`` check.
+The command compares the project's locked files with the lock beside the
+checkout. That lock now holds release 1.2's patched testbench
+(``tb/llc_tag_tb.sv``) and reference model (``model/llc_ref.sv``), which the
+present sources carry, and a ``tb/pending``. At bc68f9d and 1703764 those
+paths hold release 1.1's testbench and reference model, and there is no
+``tb/pending``, so the lock check fails on those files. Every other check is
+as signed in run r23 (release 1.1) and run r25 (release 1.2).
+
+Neither signing run started from an empty build folder. Run r23 signed off
+at bc68f9d in run r22's build folder, and run r25 made the ECO at 1703764 in
+the same folder. Run r26 rebuilt release 1.1's clock stage at bc68f9d from
+an empty build folder and repeated run r22's figures exactly.

@@ -9,9 +9,9 @@ one data-array command. The tag data itself never leaves the block. This
 document gives everything that is visible at the ports and in the registers.
 The pipeline, floorplan and clocking are in the plan.
 
-The rules given here are those of release 1.2. Release 1.1 differs only in
-the bypass of dirty victims and in the value of ``ID``, and each difference
-is stated beside the rule that it changes.
+The rules given here are those of release 1.3, which behaves at the ports
+and registers exactly as release 1.2 does. Releases 1.0 and 1.1 differ in
+``ID`` and in the bypass of dirty victims (section Earlier releases).
 
 Ports
 -----
@@ -169,9 +169,6 @@ bypassed   miss, clean victim, follower set, no invalid way, bypass    nothing i
 
 Every victim op is a tag writer.
 
-In release 1.1 a dirty victim can be bypassed as a clean one can. The block
-then sends ``BYPASS``, and the response has the writeback bit set.
-
 Responses
 ---------
 
@@ -210,16 +207,14 @@ bits         field                value
 
 A dirty line leaves the cache when an insert evicts a valid dirty way. The
 writeback address is then that way's tag and the set. The data-array command
-has no room for an address, so the response carries it. In release 1.1 a
-bypassed dirty victim also sets the writeback bit, with the victim's own line
-address as the writeback address.
+has no room for an address, so the response carries it.
 
 A response is not offered while the command FIFO still holds an
-``EVICT_FILL``, ``BYPASS`` or ``WRITEBACK`` of an op issued before it. A
-requester that misses and then reads memory therefore never overtakes a
-memory write that the block has ordered. ``READ`` and ``FILL`` hold no
-response back, and an op's own command does not hold its own response, so the
-6-cycle bound is unchanged.
+``EVICT_FILL`` or ``WRITEBACK`` of an op issued before it. A requester that
+misses and then reads memory therefore never overtakes a memory write that
+the block has ordered. ``READ`` and ``FILL`` hold no response back, and an
+op's own command does not hold its own response, so the 6-cycle bound is
+unchanged.
 
 Data-array commands
 -------------------
@@ -228,7 +223,7 @@ Data-array commands
 bits       field          value
 =========  =============  =========================================
 ``9:0``    set
-``13:10``  way            0 for ``BYPASS``
+``13:10``  way
 ``16:14``  operation      see below
 ``23:17``  tag            transaction id of a request, buffer of a victim
 =========  =============  =========================================
@@ -239,14 +234,13 @@ code   operation        data array action
 1      ``READ``         read the line at set and way, send it to the requester
 2      ``FILL``         write the line at set and way from L2 buffer ``tag``
 3      ``EVICT_FILL``   read the line at set and way to memory, then write it from L2 buffer ``tag``
-4      ``BYPASS``       write L2 buffer ``tag`` to memory (release 1.1 only)
 5      ``WRITEBACK``    read the line at set and way to memory
 =====  ===============  ===================================================
 
-Codes 0, 4, 6 and 7 are never sent. Code 4 stays reserved for ``BYPASS``,
-which release 1.1 sends for a bypassed dirty victim. Commands leave in issue
-order, and each belongs to the op whose response has the same position among
-the ops that send a command.
+Codes 0, 4, 6 and 7 are never sent. Code 4 is reserved, because releases
+1.0 and 1.1 send it as ``BYPASS`` (section Earlier releases). Commands leave
+in issue order, and each belongs to the op whose response has the same
+position among the ops that send a command.
 
 The data array performs commands in the order in which it accepts them, and a
 memory write made for a command is seen by every memory read issued after the
@@ -352,8 +346,7 @@ with leader sets taking the place of the auxiliary tag directory.
   way (a way that fails parity counts as invalid) is bypassed
   with probability 2^-e: when ``CONTROL.bypass`` is 1 and the low ``e`` bits
   of LFSR bits 14:0 are all zero. A dirty victim that misses is never
-  bypassed and is inserted whatever the draw gives. Release 1.1 applies the
-  draw to dirty victims as well.
+  bypassed and is inserted whatever the draw gives.
 * The exponent ``e`` is 4 bits, from 1 to 15, reset to 6. A written value
   outside that range is clamped to it.
 * A bypass arms the set's tracker: competitor tag (the victim's tag bits
@@ -371,9 +364,9 @@ with leader sets taking the place of the auxiliary tag directory.
   reset to ``32'h1D87_2B41``. It moves 32 steps at once after every victim
   that misses (inserted or bypassed), so no two draws share a bit. A dirty
   victim that misses moves it too, although its bypass draw is not used, so
-  both releases draw the same sequence. Both draws
-  of one op are made from the same value before it moves. A write of zero
-  loads ``32'h0000_0001``.
+  the sequence of draws does not depend on the victims' dirty bits. Both
+  draws of one op are made from the same value before it moves. A write of
+  zero loads ``32'h0000_0001``.
 
 Parity
 ------
@@ -424,8 +417,6 @@ address    name               access  reset        contents
 ``0x100``  counters           RO/W                 0x100 + 4n, n from 0 to 11; a write clears
 =========  =================  ======  ===========  =======================================
 
-``ID`` reads 0x4C54_0100 in release 1.1, whose RTL is that of release 1.0.
-
 ``CONTROL`` lives in the ``clk_cfg`` domain. ``SELECTOR``, ``EXPONENT``,
 ``LFSR``, ``PARITY_INJECT`` and the counters live in the ``clk_core``
 domain. A write to one of those acts on the ``clk_core`` edge 1.25 ns after
@@ -457,8 +448,6 @@ response enters the response FIFO (E6, one edge after its U stage).
 ``WRITEBACKS`` counts victim responses whose writeback bit is set, so the
 ``WRITEBACK`` command of a ``CLEAN_INVALID`` is not counted. Effective and
 ineffective bypasses are counted even when ``e`` is already at its limit.
-In release 1.1 a bypassed dirty victim is counted in both ``VIC_BYPASSES``
-and ``WRITEBACKS``.
 
 Resets
 ------
@@ -569,3 +558,27 @@ The pin check in CI reads this table from this section and fails when a
 placed pin is on another edge or out of this order. A change to the table
 must therefore come with the same change to the floorplan settings, and the
 reverse.
+
+Earlier releases
+----------------
+
+Release 1.3 differs from release 1.2 only inside the block, where the clock
+of every SRAM macro is gated, so nothing at the ports or in the registers
+tells the two apart. Releases 1.0 and 1.1 share one RTL and differ from this
+specification in ``ID`` and in the bypass of a dirty victim.
+
+=========  ===============  ====================================================
+release    ``ID``           dirty victim that misses with the bypass drawn
+=========  ===============  ====================================================
+1.0, 1.1   0x4C54_0100      bypassed
+1.2, 1.3   0x4C54_0102      inserted
+=========  ===============  ====================================================
+
+In releases 1.0 and 1.1 a dirty victim that misses in a follower set with no
+invalid way is bypassed by the same draw as a clean one, and arms the
+tracker in the same way. The block then sends ``BYPASS`` (code 4, way 0),
+which writes L2 buffer ``tag`` to memory, and a later response is held
+behind it as behind an ``EVICT_FILL``. The victim's response has the outcome
+bypassed and the writeback bit set, with the victim's own line address as
+the writeback address, and the bypass is counted in both ``VIC_BYPASSES``
+and ``WRITEBACKS``. The LFSR draws the same sequence in every release.

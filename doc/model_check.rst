@@ -5,10 +5,9 @@ Two Murphi models check the ordering rules of ``llc_tag`` at the smallest
 size at which ops collide. ``model/llc_messages.m`` applies the requests and
 L2 victims to the line states of one set, with an abstract L2, data array and
 memory around the block. ``model/llc_pipeline.m`` follows one bank of the set
-pipeline cycle by cycle, from the queues through stage U. Both are checked
-with rumur (Debian package ``rumur``) by ``make model``, which runs outside
-CI. For release 1.2 the pipeline model is also checked as patched for the
-change (see Release 1.2).
+pipeline cycle by cycle, from the queues through stage U, and holds the rule
+that only a clean victim can be bypassed. Both are checked with rumur (Debian
+package ``rumur``) by ``make model``, which runs outside CI.
 
 Running the models
 ------------------
@@ -16,26 +15,33 @@ Running the models
 ``make model`` installs rumur if it is missing, generates each verifier with
 ``rumur --threads 2 --deadlock-detection off``, compiles it with
 ``cc -O2 -mcx16 -pthread`` and runs it under a 300 s limit. The target fails
-when a verifier reports an error, runs out of time or cannot run. It then
-builds a weakened copy of each model and requires that copy to fail its own
-check, so that every run shows that the checks can fail. Release 1.2's
-pipeline model, ``llc_pipeline_eco``, is taken from ``build/eco/src/model/``,
-so ``make model`` runs ``make eco-sources`` first, and a patch that does not
-apply stops it. Outputs and logs go to ``build/model/``. Fields of idle queue
-entries, FIFO slots and pipeline stages are undefined, so that an empty slot
-has one state. The figures below are from ``make model`` at the working tree
-of release 1.2.
+when a verifier reports an error, runs out of time or cannot run. It also
+builds three weakened copies, each with one constant of its model flipped by
+``sed``, and requires each copy to fail with its own message, so that every
+run shows that the checks can fail. A copy that passes, or fails with another
+message, fails the target.
 
-==============================  ==========  =====================  ===========  =========
-model                           state bits  states                 rules fired  time (2 threads)
-==============================  ==========  =====================  ===========  =========
-``llc_messages``                171         234,042                718,785      6 s
-``llc_pipeline``                266         4,340,022              11,377,127   74 s
-``llc_pipeline_eco``            266         4,340,022              11,376,239   74 s
-``llc_messages`` weakened       171         error after 13,535     30,768       1 s
-``llc_pipeline`` weakened       266         error after 17,437     27,929       under 1 s
-``llc_pipeline_eco`` weakened   266         error after 1,683,294  3,639,523    24 s
-==============================  ==========  =====================  ===========  =========
+===========================  ================================  ===============================
+copy                         constant                          expected failure
+===========================  ================================  ===============================
+``llc_messages_weak``        ``RESPONSE_AFTER_WRITES: false``  ``read returned stale data``
+``llc_pipeline_weak``        ``WEAK_REQUEST_ORDER: true``      ``issued out of arrival order``
+``llc_pipeline_dirty_weak``  ``WEAK_DIRTY_BYPASS: true``       ``dirty victim bypassed``
+===========================  ================================  ===============================
+
+Outputs and logs go to ``build/model/``. Fields of idle queue entries, FIFO
+slots and pipeline stages are undefined, so that an empty slot has one state.
+The figures below are from ``make model`` on release 1.3's sources.
+
+===========================  ==========  ===================  ===========  ================
+model                        state bits  states               rules fired  time (2 threads)
+===========================  ==========  ===================  ===========  ================
+``llc_messages``             171         234,042              718,785      6 s
+``llc_pipeline``             266         4,340,022            11,376,239   81 s
+``llc_messages_weak``        171         error after 30,465   71,835       under 1 s
+``llc_pipeline_weak``        266         error after 9,667    15,885       1 s
+``llc_pipeline_dirty_weak``  266         error after 719,481  1,178,346    5 s
+===========================  ==========  ===================  ===========  ================
 
 With two threads the point at which a weakened copy stops varies from run to
 run.
@@ -102,8 +108,9 @@ One bank holds two sets of two ways, and each set has three possible tags. A
 tag entry holds a valid bit, a tag and a parity-failure bit. The replacement
 word holds the two 2-bit values. The request queue and the victim queue have
 two entries each, and four ops arrive in all, each on its port at any time.
-The response FIFO holds two words and the command FIFO one, and each is
-popped at any edge, so credits run out.
+A victim carries a dirty flag, chosen freely at the port, which selects its
+command. The response FIFO holds two words and the command FIFO one, and each
+is popped at any edge, so credits run out.
 
 Each edge applies, from the state before it: stage U of the op issued three
 edges earlier (merge with the forwarded replacement word and repair mask,
@@ -115,60 +122,59 @@ the older same-set request rule, response and command credits, oldest
 eligible request first, victims in order, alternation, victim priority above
 three quarters full and the three-grant limit. The parity check setting, the
 bypass draw and the one-shot injection are chosen freely in U where they
-change the result.
+change the result. The draw is offered only to a clean victim that misses a
+full set, so a dirty one is inserted.
 
-=========  =====================================================================
-check      property
-=========  =====================================================================
-data       At stage U the row and word that an op uses, after forwarding, equal
-           the macro contents at that edge. Every earlier op has written by
-           then, so these are the contents that ops applied one at a time in
-           issue order would give.
-row write  The row written at U equals the op applied to those contents, so no
-           stale row is written back.
-order      An op never issues while an older op of its set, in either queue,
-           is still queued. A victim and a request accepted at one edge count
-           the victim as older.
-bank       A macro is never read and written at one edge.
-deadlock   With the pipeline empty and every credit back, some queued op is
-           eligible. Arrivals are finite, so every op issues.
-=========  =====================================================================
+============  ==================================================================
+check         property
+============  ==================================================================
+data          At stage U the row and word that an op uses, after forwarding,
+              equal the macro contents at that edge. Every earlier op has
+              written by then, so these are the contents that ops applied one
+              at a time in issue order would give.
+row write     The row written at U equals the op applied to those contents, so
+              no stale row is written back.
+dirty insert  A dirty victim that misses a set with no invalid way is inserted.
+order         An op never issues while an older op of its set, in either queue,
+              is still queued. A victim and a request accepted at one edge
+              count the victim as older.
+bank          A macro is never read and written at one edge.
+deadlock      With the pipeline empty and every credit back, some queued op is
+              eligible. Arrivals are finite, so every op issues.
+============  ==================================================================
+
+Two cover points require that a dirty and a clean victim each reach U and
+miss a full set.
 
 Left out: more banks, the tracker, selector, exponent and LFSR (one op is in
-U at a time, so they follow issue order), the shared and dirty state bits,
-``CLEAN_INVALID`` (in the pipeline it acts like ``RD_UNIQUE``), and bimodal
-insertion (every insert uses value 2). Stage O is folded into U, so a word
-enters its FIFO one edge early. The three-grant limit is never reached,
-because it needs four victims queued ahead of a request, and the testbench
-run ``+test=fairness`` covers it.
+U at a time, so they follow issue order), the shared and dirty bits of the
+tag entries, ``CLEAN_INVALID`` (in the pipeline it acts like ``RD_UNIQUE``),
+and bimodal insertion (every insert uses value 2). Stage O is folded into U,
+so a word enters its FIFO one edge early. The three-grant limit is never
+reached, because it needs four victims queued ahead of a request, and the
+testbench run ``+test=fairness`` covers it.
 
-Release 1.2
------------
+Dirty victims
+-------------
 
-Release 1.2's pipeline model is ``model/llc_pipeline.m`` with
-``eco/pipeline_model.patch`` applied. Victims already carry a dirty flag,
-chosen freely at the port, which selects their command. The patch lets a
-victim that misses a full set draw a bypass only when it is clean, so a dirty
-one is inserted, and adds no state variable. In stage U an assertion requires
-that a dirty victim that misses with no invalid way is inserted, and two
-cover points require that a dirty and a clean victim each reach U and miss a
-full set. The weakened copy lets a dirty victim be bypassed, as release 1.1
-does, and must fail with ``dirty victim bypassed``.
+The rule that a dirty victim is never bypassed came with release 1.2. It was
+first checked on a patched copy of release 1.1's pipeline model (commit
+1703764) and is now part of ``model/llc_pipeline.m``. With the rule the model
+reaches the same 4,340,022 states as release 1.1's model, with 888 fewer
+rules fired (11,377,127 for release 1.1's). The rule only removes
+transitions, and the equal count shows that every state that a dirty bypass
+reaches is also reached by another path. The trace of ``llc_pipeline_dirty_weak`` ends with a dirty
+victim that misses a full set and is bypassed. The testbench fails on any
+bypassed dirty victim in every run, and ``+test=bypass`` sends dirty and
+clean victims into full sets while the draw often permits a bypass.
 
-The patched model reaches exactly as many states as release 1.1's, with 888
-fewer rules fired. The dirty term only removes transitions, so its states are
-a subset of release 1.1's, and the equal count shows that every state that a
-dirty bypass reaches is also reached by another path.
-
-Like release 1.1's model it leaves out the LFSR, the tracker and the
-exponent. That a dirty victim still moves the LFSR, and that only a clean
-bypass arms the tracker, is left to the testbench, which checks both against
-the reference model (``+test=bypass``). ``make model`` runs the message model
-as release 1.1 has it. It still lets a dirty victim that misses a full set be
-bypassed with ``BYPASS``, so release 1.2's behaviour is a subset of the one
-that it explores, and its ownership, data, order and unexpected checks hold
-for release 1.2 too. Its deadlock check has not been run with the dirty
-bypass removed.
+That a dirty victim still moves the LFSR, and that only a clean bypass arms
+the tracker, is left to the testbench, which checks both against the
+reference model (``+test=bypass``). The message model still lets a dirty
+victim that misses a full set be bypassed with ``BYPASS``, as release 1.1
+did, so the block's behaviour is a subset of the one that it explores. Its
+ownership, data, order and unexpected checks therefore hold with the rule.
+Its deadlock check has not been run with the dirty bypass removed.
 
 Rules the models settle
 -----------------------
@@ -260,8 +266,8 @@ Each case below was found by a model and is covered by a testbench run.
        parity rule above prevents it.
      - ``+test=parity``
 
-The first two cases are the weakened models of release 1.1 that
-``make model`` runs. The last two were seen with the mask taken before the
+The first two cases are the weakened copies ``llc_messages_weak`` and
+``llc_pipeline_weak``. The last two were seen with the mask taken before the
 edge and with the repair mask left out of the written row. Leaving out
 forwarding or the same-set stall, or issuing into a blocked bank, also fails
 the data or bank check, and those cases are covered by ``+test=sameset``.

@@ -14,6 +14,10 @@ The design holds about 48,000 cells and 20 SRAM macros. Sixteen
 the replacement words. At most one op issues per cycle, and the response to a
 request is at the port six cycles after the request, for every bank.
 
+The function is that of release 1.2, in which a dirty L2 victim is never
+bypassed. Release 1.3 builds it from its RTL and gates the clock of every
+macro to save power (section Release 1.3).
+
 Ports, bit maps, registers and ordering rules are specified in Interface of
 llc_tag. This plan gives the implementation that follows from it. Where the two
 differ, the interface specification is binding.
@@ -71,8 +75,9 @@ depth that comes nearest to 48,000 cells: 32 entries gave 48,446 cells, 24 gave
 
 Every SRAM, clock gate and synchronizer is reached through its wrapper.
 ``sram_tag`` and ``sram_repl`` hold the macro's chip enable off while
-``scan_en`` is high. ``clock_gate`` wraps ``ICGx1_ASAP7_75t_R``. ``reset_sync``
-is the two-flop reset synchronizer described under Resets.
+``scan_en`` is high. ``clock_gate`` wraps ``ICGx1_ASAP7_75t_R``, which the
+flow sizes up where the gate drives a macro's clock pin (section Clock trees).
+``reset_sync`` is the two-flop reset synchronizer described under Resets.
 
 Geometry and memories
 ---------------------
@@ -120,7 +125,9 @@ bits       field
 The macros have no write mask, and their read data is defined only in the
 cycle after a read. Every op therefore captures its set's four tag rows and its
 replacement word in flip-flops at R, and every write is a whole row merged
-from that capture. Only the macros whose row changes are written.
+from that capture. Only the macros whose row changes are written, and each
+macro is clocked only in the slots in which its bank can use it (section
+Macro clocks).
 
 Pipeline
 --------
@@ -305,6 +312,52 @@ The toggle is reset by the configuration reset. While it is held, the core
 sees no phase and acts on no command, which is harmless because the AXI4-Lite
 port accepts nothing then.
 
+Macro clocks
+~~~~~~~~~~~~
+
+Each of the 20 macros has a clock gate of its own in its bank's
+``llc_bank`` (``u_gate_macro`` for each tag macro, ``u_gate_repl`` for the
+replacement macro). The fakeram view charges 1.345 pJ on every rising and
+every falling edge of the clock pin, for both macro sizes and whatever the
+chip and write enables do, so an ungated macro draws about 2.15 mW at
+800 MHz. A gate therefore passes only the edges at which its bank can use
+the macro.
+
+==============  ======================  ===============================================
+slot            edge                    term
+==============  ======================  ===============================================
+read            k+1, for an op issued   ``issue_valid``, the issue register holds an op
+                at k                    for the bank
+write           k+3                     ``u_valid_q``, the op in U
+initialization  every edge of the       ``init_write``, after each core reset
+                sweep
+==============  ======================  ===============================================
+
+The replacement macro's gate opens in all three slots. A tag macro's gate
+takes the write slot only when the op in U can write a tag
+(``tag_write_slot``), which is known from U-stage registers before the
+victim way is chosen:
+
+* the op is an L2 victim (``u_victim_q``),
+* its class invalidates (``RD_UNIQUE``, ``CLEAN_INVALID``, ``MAKE_INVALID``),
+* a way of its captured row failed parity (``u_fail_q``), or
+* it was forwarded a mask of repaired ways (``u_forward_q`` with
+  ``f_repair_q``).
+
+In the write slot a tag macro's chip enable comes only from a target way or
+a repaired way of such an op, so a closed gate never drops a write. The four
+tag gates of a bank share one enable, and the chip enables still choose which
+macros are written. The victim way, which picks the macro that an insert
+writes, is settled late in U and never feeds a clock gate. The U paths into
+the macro pins have only a few ps of setup at SS, and a gate's enable must
+settle earlier than the pins by the gate's own delay.
+
+The gate's reset term (see Resets) opens it while the core is in reset, and
+its test enable is ``scan_en``, so the macros are clocked in reset and in
+shift as before. Their chip enables stay off in shift, and shifting never
+reads or writes a macro. The four-state start after reset is the same as in
+release 1.1.
+
 Resets
 ------
 
@@ -349,7 +402,7 @@ shift    free         10 ns         10 ns        3.0 ns on the scan ports
 
 The functional constraints hold ``scan_en`` at 0 by case analysis. In shift
 mode it is left free at the scan ports' 3.0 ns budget, so that its fan-out to
-the 11,820 scan flop enables, the 92 clock gate test enables and the macro
+the 11,820 scan flop enables, the clock gates' test enables and the macro
 chip enables is timed at the shift clock, and the functional paths through
 the scan multiplexers are timed at 100 MHz as well. The flow's own
 constraints leave it free too, so that shift paths get hold repair during
@@ -384,10 +437,11 @@ Every scan flop has only an inverted output, so a chain inverts its data once
 a flop. The flow writes each chain's flops in shift order to
 ``reports/scan_chains.txt``, which the scan shift simulation reads.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells with the test enable on
-``scan_en``, so every gated flop shifts. They gate the queue entries, the bank
-capture registers, the counters and the FIFOs. The macro chip enables are held
-off while ``scan_en`` is high, so shifting never reads or writes a macro.
+Clock gates are ``clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the
+test enable on ``scan_en``, so every gated flop shifts. They gate the queue
+entries, the bank capture registers, the counters, the FIFOs and the clock of
+every macro. The macro chip enables are held off while ``scan_en`` is high, so
+shifting never reads or writes a macro although its gate is open.
 
 Floorplan
 ---------
@@ -432,7 +486,8 @@ north  2, 3       R180, MX, R180, MX in each   address and control ends to the s
 =====  =========  ===========================  ===================================
 
 Every macro therefore has its pins facing its pair's channel and its address
-and control pins at the end nearer the central band.
+and control pins at the end nearer the central band. Each tag macro's clock
+gate stands in that channel beside the macro's clock pin.
 
 The macro pins are 24 nm squares on M4, 288 nm apart. Each row is moved from
 the core edge by the smallest step, under 48 nm, that puts the pin centres on
@@ -635,11 +690,11 @@ Clock trees
 The ``clk_core`` tree starts at its pin in the west half of the south edge
 (x = 80.8 um), where a ``BUFx12`` next to the pin drives a trunk north to the
 root buffer at the centre of the band. From there it fans out to leaf
-clusters. Each clock gate's output gets a subtree of its
-own. Clock nets are routed on M4 to M7 at minimum width. Trunk and branch
-nets keep one free track on each side on M5 and M6 (72 nm and 96 nm
-spacing). Leaf nets, which reach registers and macros, take the default
-rule, because spaced leaves of the request queue's 32 gated subtrees crowded
+clusters. Each register clock gate's output gets a subtree of its own, and
+each macro gate drives its macro's clock pin alone. Clock nets are routed on
+M4 to M7 at minimum width. Trunk and branch nets keep one free track on each
+side on M5 and M6 (72 nm and 96 nm spacing). Leaf nets and the macro gates'
+output nets take the default rule, because spaced leaves of the request queue's 32 gated subtrees crowded
 the centre of the band. The width tables of M5 and M6 allow no width between
 the minimum and five tracks, so the double-width rule of run r07 drew wires
 that no router can make legal. Held to M5 and M6 alone, the clock took the tracks that signals
@@ -656,24 +711,43 @@ them. Seen from ideal pins, as the chip and the Liberty models see the block,
 ``clk_core`` into ``clk_cfg`` fell from +5.4 to -8.2 ps at FF (run r17). With
 the buffers the two views of the crossing paths agree within 3 ps (run r20).
 
-The tree is built in three steps:
+Each macro is clocked through its own gate (section Macro clocks). The tree
+is built in three steps:
 
-1. The macros' clock pins are taken off ``clk_core``, and the tree builder
-   makes the trunk, the leaf clusters and the gated subtrees for the
-   registers. Left on the net, the macros would get a tree of their own,
-   clocked apart from their bank's registers.
-2. Each macro's clock pin joins the nearest ungated leaf that clocks
-   registers of its bank. Where that leaf is more than 30 um away, because the
-   bank's nearby registers all sit behind clock gates, it joins the nearest
-   ungated leaf. A gated leaf would stop the macro's clock.
+1. Each macro gate is sized up for the macro's clock pin, placed beside that
+   pin, and taken off ``clk_core``. The tree builder then makes the trunk, the
+   leaf clusters and the gated subtrees for the registers. An ``ICGx1`` on a
+   macro's clock pin would give an edge far over the 60 ps clock-pin slew
+   limit. Left on the net, the macro gates would be balanced as sinks and hung
+   on leaves, so that the gate's delay came on top of the leaf's.
+2. Each macro gate's clock input joins the net one level above the leaves,
+   the input net of the nearest ungated leaf buffer that clocks registers of
+   its bank. Where that leaf is more than 30 um away, because the bank's
+   nearby registers all sit behind clock gates, the nearest ungated leaf
+   serves.
 3. The builder leaves its leaves and gated subtrees a few hundred ps apart.
-   Every leaf net, gated or not, and every macro pin that arrives before the
-   median leaf is delayed by buffers at its driver's input to that median.
-   Leaves that arrive later stay as they are. The buffers are placed at the
-   pin that they delay. Placed at a macro's origin, a corner up to 84 um from
-   its clock pin, they made each macro clock run out and back over one long
-   wire, whose delay does not scale with the corner, so the macros were
-   clocked up to 132 ps after their capture registers at FF (run r07).
+   Every leaf net, gated or not, that arrives before the median leaf is
+   delayed by buffers at its driver's input to that median. Leaves that
+   arrive later stay as they are. Each macro branch is delayed in the same
+   way at its gate's clock input, so that the macro's clock arrival lands
+   within a few ps of release 1.1's at the same pin, at SS and at FF. The
+   buffers are placed at the pin that they delay. Placed at a macro's origin,
+   a corner up to 84 um from its clock pin, they made each macro clock run out
+   and back over one long wire, whose delay does not scale with the corner,
+   so the macros were clocked up to 132 ps after their capture registers at
+   FF (run r07).
+
+Two timing classes bound each macro's arrival. An earlier arrival takes setup
+from the U-stage paths into ``wd_in``, ``we_in`` and ``ce_in`` at SS, which
+had +4.0 ps in release 1.1. These paths are launched by U-stage registers
+(the captured rows, ``u_row_q`` and ``u_valid_q``), not by the T stage. A later arrival takes hold from every macro input
+at FF, which release 1.1 met with +5.2 ps only after the clock buffers ahead
+of bank 2's replacement macro were swapped (run r23). The write-data pins
+cannot take more hold buffers, because their nets also carry the U-stage
+setup path (section Hold at the macro pins). The clock stage therefore
+reports, for each bank and before routing, every macro's clock arrival
+against release 1.1's, the setup of the U class into the macro pins at SS,
+and hold at the macro inputs at FF.
 
 ``clk_cfg`` enters on the east edge. Its leaves are balanced in step 3 to the
 same target as those of ``clk_core``, which delays the tree to the insertion
@@ -866,10 +940,12 @@ Hold at the macro pins
 
 The fakeram view gives a hold time of 50 ps on every input pin (an estimate).
 With 8 ps of hold uncertainty and a 10 ps allowance for the skew between a
-macro's clock pin and its registers on the same leaf, a path to a macro pin
-needs at least 68 ps at FF. The shortest path, a capture or merge register
-straight to a write data pin, has about 42 ps of clock to output at FF, 40 ps
-with the 5% early derate, and a few ps of wire. It is short by up to 28 ps.
+macro's clock pin and the registers that launch into it, a path to a macro
+pin needs at least 68 ps at FF. The allowance holds with the macro clocks
+gated only because each macro's arrival is kept on release 1.1's (section
+Clock trees). The shortest path, a capture or merge register straight to a
+write data pin, has about 42 ps of clock to output at FF, 40 ps with the 5%
+early derate, and a few ps of wire. It is short by up to 28 ps.
 
 A hold buffer (``HB1xp67_ASAP7_75t_R``) driving a 5 fF macro pin adds about
 35 ps at FF, 33 ps with the early derate, so one buffer in front of each short
@@ -936,7 +1012,50 @@ added from the workload run. The macro rows draw about 2.1 W/mm2, more than
 twice the block's average from the macros alone (56 mW over 0.059 mm2, 0.95
 W/mm2), so the M8 and M9 straps over the rows are wider or closer than over the
 band. The mesh is fed at points on M9 that model the chip's bumps, and the
-drop check at SS, at the workload's power, confirms the sizes.
+drop check at SS, at the workload's power, confirms the sizes. The assumed
+SRAM figures are full-rate figures, and they are kept as they are with the
+macro clocks gated.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's sign-off power analysis at SS, with the workload run's
+activity, gives 116.9 mW (run r23).
+
+=======================  ==========  ==============================================
+part                     power       basis
+=======================  ==========  ==============================================
+SRAM, assumed            56.0 mW     16 x 3 mW + 4 x 2 mW, estimate
+macro clock pins         43.2 mW     fakeram view, both edges of every cycle
+other macro pins         3.5 mW      fakeram view
+cells                    14.2 mW     clock tree 4.8 mW, registers and logic 9.4 mW
+whole block              116.9 mW
+=======================  ==========  ==============================================
+
+Release 1.3 must come to at most 99 mW, and only the macro clock pins can
+give that much.
+
+::
+
+   one macro clock    = 2 x 1.345 pJ x 800 MHz = 2.15 mW, at every cycle
+   saving needed      = 116.9 - 99 = 17.9 mW, plus what the gates draw
+   clock pins allowed = 43.2 - 17.9 = 25.3 mW
+   mean clock duty    = 25.3 / 43.2 = 59% at most
+
+The workload offers a request every cycle on uniformly random sets, and
+issue ran at 1.000 ops per cycle in run r23. Each bank then takes an op in
+about one cycle in four, and its write slot follows two cycles later. The
+replacement macro is clocked in about half the cycles, and a tag macro in a
+quarter plus the write slots that can write a tag, so the mean duty is at
+most about a half. The share of tag writers depends on the workload's mix of
+victims and invalidating requests.
+
+The workload run includes the initialization sweep, in which every macro is
+clocked, and the power check takes the whole run. Power is judged only on
+the final netlist, so each bank's macro clock duty is estimated from the
+workload run's activity before the long runs. Every power figure rests on
+the assumed SRAM figures and the typical-only fakeram view, and is an
+estimate.
 
 Latency and lookup rate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1002,9 +1121,10 @@ run                        checks
 ``make model`` runs two Murphi models outside CI: ``model/llc_messages.m``, of
 the messages against the line states, and ``model/llc_pipeline.m``, of the set
 pipeline cycle by cycle with its bank slots, same-set stall, wait-for masks and
-forwarding. For release 1.2 it also runs the pipeline model with the
-release's patch applied. Their properties, sizes and what they leave out are
-given in Model checking of llc_tag.
+forwarding. The pipeline model holds the rule of release 1.2 that only a
+clean victim can be bypassed, and ``make model`` also runs a weakened copy,
+in which a dirty victim can be bypassed, that must fail. Their properties,
+sizes and what they leave out are given in Model checking of llc_tag.
 
 Release 1.2
 -----------
@@ -1023,23 +1143,29 @@ clean bypass arms the tracker, so the exponent learns from clean bypasses
 alone. ``ID`` reads 0x4C54_0102 (Interface of llc_tag, sections L2 victims,
 Bypass and Configuration registers).
 
-The change is a metal-only ECO on release 1.1's final database. Spare cells
-of release 1.1 (see Spare cells) are connected in metal, while every base
-layer, the clock tree, the M8 and M9 grid, the pins and the outline stay as
-they are, so the change fits wafers made for release 1.1. Release 1.1's RTL,
-reference model, testbench and scripts stay unchanged, so that make still
-rebuilds its database. The RTL, model and testbench changes of release 1.2
-are patches in ``eco/``, which ``make eco-sources`` applies with no fuzz to
-fresh copies in ``build/eco/src/``. A patch that no longer applies exactly
-stops the build. Release 1.2 has its own sign-off configuration,
-``signoff/llc_tag_eco.toml``, with the same limits as release 1.1, its own
-design file that names the patched RTL, model and testbench, and a
-``[frozen]`` table that holds the database to release 1.1's base layers,
-placement, clock tree, pins and outline and to its M8 and M9 grid. Its goals
-allow no cell to be added, removed, moved or resized. Before any change the
-ECO stage checks the base layers of its start database against a committed
-digest taken from release 1.1's signing database, because the frozen check
-compares only with the database rebuilt in the same run.
+Release 1.2 was made as a metal-only ECO on release 1.1's final database.
+Spare cells of release 1.1 (see Spare cells) were connected in metal, while
+every base layer, the clock tree, the M8 and M9 grid, the pins and the
+outline stayed as they were, so the change fits wafers made for release 1.1.
+Release 1.1's RTL, reference model, testbench and scripts were left
+unchanged, so that make rebuilt its database. The RTL, model and testbench
+changes of release 1.2 were patches in ``eco/``, which ``make eco-sources``
+applied with no fuzz to fresh copies in ``build/eco/src/``. Release 1.2 had
+its own sign-off configuration, ``signoff/llc_tag_eco.toml``, with the same
+limits as release 1.1, its own design file that named the patched RTL, model
+and testbench, and a ``[frozen]`` table that held the database to release
+1.1's base layers, placement, clock tree, pins and outline and to its M8 and
+M9 grid. Its goals allowed no cell to be added, removed, moved or resized.
+Before any change the ECO stage checked the base layers of its start
+database against a committed digest taken from release 1.1's signing
+database, because the frozen check compared only with the database rebuilt
+in the same run.
+
+The patches, the ECO stage and its list, the configuration and the digest
+are at commit 1703764, which was signed off in run r25. Release 1.3 carries
+the function in its RTL, so they were removed from the sources, and releases
+1.1 and 1.2 are rebuilt from their own commits (Integration notes, section
+Rebuilding releases 1.1 and 1.2).
 
 Patch point
 ~~~~~~~~~~~
@@ -1057,13 +1183,34 @@ so that the permission's path keeps its gates and wires. Release 1.1's
 netlist offers no such point. Synthesis moved the late permission to the end
 of every cone, so it enters each bank's update logic at 36 to 40 gate inputs
 (145 in all), each combining it with different early terms, and a join on the
-early side would take a spare gate at each of them. The permission is
+early side would take a spare gate at each of them. The permission was
 therefore gated where each bank's branches of its tree split from the other
-banks, with the bank's ``u_dirty_q`` as the second input: the true branch by
-an AND (a spare ``AO22`` with one pair on its tie) and the inverted branch by
-a spare ``NAND2``. Pins that the tree fed above a branch point move onto the
-gated net. Each bank thus gains one gate on the permission's path, next to its
-branch point, and the dirty flag, which has over 500 ps of slack at SS in
-release 1.1, carries the new term. The change's list in ``eco/`` gives every
-cut and connection. The slack of the permission's paths before and after the
-change is given in the ECO's run record and in Integration notes.
+banks, with the bank's ``u_dirty_q`` as the second input. The true branch was
+gated by an AND (a spare ``AO22`` with one pair on its tie) and the inverted
+branch by a spare ``NAND2``. Pins that the tree fed above a branch point
+moved onto the gated net. Each bank thus gained one gate on the permission's
+path, next to its branch point, and the dirty flag, which has over 500 ps of
+slack at SS in release 1.1, carried the new term. The change's list
+(``eco/release_1_2.tcl`` at commit 1703764) gives every cut and connection.
+The slack of the permission's paths before and after the change is given in
+run r25 and in Integration notes, section Release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 is an all-layer revision. Its RTL carries the function of
+release 1.2. In ``llc_bank`` the bypass permission is joined with the
+victim's dirty flag (``bypass_allowed = bypass_ok & ~u_dirty_q``), so a
+dirty victim that misses is inserted, no ``BYPASS`` is sent and a bypass
+never sets the writeback bit. ``llc_cfg`` reads ``ID`` as 0x4C54_0102.
+Nothing at the ports differs from release 1.2, so ``ID`` is unchanged. The
+testbench and the reference model are those of release 1.2's function and
+are locked for the revision.
+
+The revision cuts the power at the workload by gating the clock of every
+macro (section Macro clocks). Release 1.1 drew 116.9 mW at SS, and release
+1.3 must draw at most 99 mW (section Power at the workload). Every other
+target is held at 800 MHz with the same limits. Every layer is made again,
+with its own placement, clock tree and routing, so release 1.3 does not fit
+release 1.1's wafers, and the dirty term is placed by synthesis rather than
+on spare cells.
