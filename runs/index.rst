@@ -277,6 +277,26 @@ rows ``llc_tag`` from run r23 and rows ``llc_tag_eco`` from run r25.
      - 0 (router and sign-off); DRC and LVS pass
      - 9,839 final, no cell changed
      - `r25_release_1_2_signoff`_
+   * - r26 release 1.1's clock stage rebuilt, as the macros' reference
+     - bc68f9d
+     - clock tree with repair
+     - -4.4 (as r22)
+     - -24.4
+     - not reported
+     - not run
+     - not run
+     - as r22
+     - `r26_release_1_1_clock_stage`_
+   * - r27 release 1.3 to global route, two tries of the macro clocks
+     - d23f898 RTL, f0c6856
+     - global route
+     - +0.3 (-0.8 after the clock stage)
+     - 0.0
+     - +6.3 (global route, both corners)
+     - 17 tracks in 9 gcells, one row at y = 88 um
+     - not run
+     - 7,564 (synthesis)
+     - `r27_release_1_3_clock_stage`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -302,3 +322,5 @@ rows ``llc_tag`` from run r23 and rows ``llc_tag_eco`` from run r25.
 .. _r23_signoff: r23_signoff.rst
 .. _r24_release_1_2_eco: r24_release_1_2_eco.rst
 .. _r25_release_1_2_signoff: r25_release_1_2_signoff.rst
+.. _r26_release_1_1_clock_stage: r26_release_1_1_clock_stage.rst
+.. _r27_release_1_3_clock_stage: r27_release_1_3_clock_stage.rst

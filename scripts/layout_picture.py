@@ -40,6 +40,22 @@ props.dither_pattern = 0
 view.insert_layer(view.end_layers(), props)
 print("layout_picture: %d spare groups marked" % len(groups))
 
+# The macros' clock gates, as red boxes 4 um across, each at its macro's clock pin
+gates = re.findall(r"^\s*- (\S*u_gate_(?:macro|repl)\S*) ICG\S+ .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.M)
+if len(gates) != 20:
+    raise SystemExit("layout_picture: %d macro clock gates in %s, not 20" % (len(gates), os.environ["PICTURE_DEF"]))
+gate_marker = layout.layer(pya.LayerInfo(1001, 0, "macro clock gates"))
+for name, x, y in gates:
+    centre = pya.DPoint(int(x) / units, int(y) / units)
+    top.shapes(gate_marker).insert(pya.DBox(centre.x - 2.0, centre.y - 2.0, centre.x + 2.0, centre.y + 2.0))
+props = pya.LayerPropertiesNode()
+props.source = "1001/0@1"
+props.fill_color = 0xFF2020
+props.frame_color = 0xFF2020
+props.dither_pattern = 0
+view.insert_layer(view.end_layers(), props)
+print("layout_picture: %d macro clock gates marked" % len(gates))
+
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["PICTURE_PNG"], 900, 1125)
