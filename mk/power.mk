@@ -26,3 +26,8 @@ macro-clock:
 		if [ ! -f $$file ]; then echo "macro-clock: no $$file"; exit 1; fi; done
 	set -o pipefail; $(call macro_clock,$(FINAL_ODB),slow,$(abspath $(SIGNOFF_OUT)/$(BLOCK)/parasitics/SS.spef),$(MACRO_CLOCK_FINAL)) | grep '^macro_clock'
 	set -o pipefail; $(call macro_clock,$(FINAL_ODB),fast,$(abspath $(SIGNOFF_OUT)/$(BLOCK)/parasitics/FF.spef),$(MACRO_CLOCK_FINAL)) | grep '^macro_clock'
+
+# power at the workload by group, from the sign-off run's power folder and the macro clock pins' activity
+.PHONY: power-groups
+power-groups: | $(REPORTS)
+	set -o pipefail; python3 scripts/power_groups.py $(SIGNOFF_OUT)/$(BLOCK) | tee $(REPORTS)/power_groups.txt

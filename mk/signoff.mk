@@ -25,7 +25,7 @@ test: test-function ci-layout ci-vt four-state four-state-fails
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
 OWN_CHECKS := check-floorplan-routed check-floorplan-routed-fails vt-share-routed check-spares check-spares-fails four-state four-state-netlist \
 	four-state-netlist-fails scan-shift farthest-bank farthest-bank-fails rate-depth16 rate-depth16-fails handoff \
-	handoff-check macro-duty macro-clock permission-paths
+	handoff-check macro-duty macro-clock permission-paths power-groups
 
 .PHONY: signoff signoff-own record check-floorplan-routed vt-share-routed farthest-bank farthest-bank-fails permission-paths
 SIGNOFF_CORES ?= 14

@@ -232,10 +232,10 @@ proc port_registers {} {
   set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] in $quiet ? [continue] : $port}}]
   set registers [dict create]
   foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
-    dict set registers [get_full_name $cell] 1
+    dict set registers [get_full_name $cell] $cell
   }
   foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
-    dict set registers [get_full_name $cell] 1
+    dict set registers [get_full_name $cell] $cell
   }
   return $registers
 }
@@ -312,4 +312,104 @@ proc swap_hold_clocks {margin setup_cost slvt_max} {
     }
   }
   puts "eco: $swapped clock buffers swapped for hold, none above the [dict size $port_registers] port registers"
+}
+
+# clock port above a register's clock pin, and the buffers and gates on the way
+proc clock_path {clock_pin} {
+  set buffers {}
+  set pin $clock_pin
+  for {set level 0} {$level < 40} {incr level} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      return [list [get_full_name [get_ports -quiet -of_objects $net]] $buffers]
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property [get_property $cell liberty_cell] name]
+    if {[regexp {^BUF} $master]} {
+      lappend buffers $cell
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } elseif {[regexp {^ICG} $master]} {
+      lappend buffers $cell
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } else {
+      return [list "" $buffers]
+    }
+  }
+  return [list "" $buffers]
+}
+
+# Sign-off holds the port registers of each clock within a limit of their mean arrival. Registers behind
+# clock gates can come out a subtree's depth after the rest, and the tree's balance only delays. A clock
+# buffer or gate above the latest port registers goes one flavour faster, one a round, where no port register
+# below it comes within step of the aim's early side and every sink below keeps setup_cost of setup and
+# twice the hold margin.
+proc repair_port_skew {aims step margin setup_cost slvt_max rounds} {
+  count_flavours $slvt_max
+  set registers {}
+  dict for {name cell} [port_registers] {
+    set library_cell [get_property $cell liberty_cell]
+    if {$library_cell in {"" NULL} || [regexp {^ICG} [get_property $library_cell name]]} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin] == 1} {
+      lappend registers $clock_pin
+    }
+  }
+  set paths [dict create]
+  foreach clock_pin $registers {
+    lassign [clock_path $clock_pin] clock buffers
+    if {[dict exists $aims $clock]} {
+      dict set paths $clock_pin [list $clock $buffers]
+    }
+  }
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [dict create]
+    dict for {clock_pin path} $paths {
+      dict lappend arrivals [lindex $path 0] [get_property $clock_pin arrival_max_rise]
+    }
+    set means [dict create]
+    dict for {clock values} $arrivals {
+      dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set late [dict create]
+    set lowest [dict create]
+    set buffer_cells [dict create]
+    set worst 0.0
+    dict for {clock_pin path} $paths {
+      lassign $path clock buffers
+      set skew [expr {[get_property $clock_pin arrival_max_rise] - [dict get $means $clock]}]
+      set aim [dict get $aims $clock]
+      set worst [expr {max($worst, $skew - $aim)}]
+      foreach buffer $buffers {
+        set name [get_full_name $buffer]
+        dict set buffer_cells $name $buffer
+        if {$skew > $aim} {
+          dict incr late $name
+        }
+        if {![dict exists $lowest $name] || [dict get $lowest $name] > $skew + $aim} {
+          dict set lowest $name [expr {$skew + $aim}]
+        }
+      }
+    }
+    if {![dict size $late]} break
+    set candidates {}
+    dict for {name count} $late {
+      if {[dict get $lowest $name] > $step} {
+        lappend candidates [list $name $count]
+      }
+    }
+    set done 0
+    foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+      set buffer [dict get $buffer_cells [lindex $candidate 0]]
+      set swap [swap_clock_buffer $buffer faster $margin $setup_cost {}]
+      if {$swap eq "" || ![slvt_fits $swap]} continue
+      replace_cell $buffer $swap
+      incr swapped
+      set done 1
+      break
+    }
+    if {!$done} break
+  }
+  puts [format "eco: %d clock buffers one flavour faster for port skew, %.1f ps over the aim after %d rounds" $swapped $worst $round]
 }

@@ -7,6 +7,7 @@ global_route -start_incremental
 # setup by threshold-voltage swaps, which move no wire
 source $::env(FLOW_DIR)/lib/eco_repair.tcl
 swap_setup_paths $eco(swap_rounds) $eco(slvt_max)
+repair_port_skew $eco(port_skew_aims) $eco(port_skew_step) $eco(hold_margin) $eco(hold_swap_setup) $eco(slvt_max) $eco(port_skew_rounds)
 swap_slew_drivers $eco(slvt_max) $eco(hold_margin)
 swap_hold_paths $eco(swap_rounds) $eco(hold_margin) $eco(hold_swap_setup)
 swap_hold_clocks $eco(hold_margin) $eco(hold_swap_setup) $eco(slvt_max)

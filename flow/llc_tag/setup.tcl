@@ -167,6 +167,12 @@ set eco(slvt_max) 0.30
 set eco(hold_margin) 5
 # gates go one flavour slower for hold only where every path through them keeps this setup slack (ps)
 set eco(hold_swap_setup) 40
+# Port registers within these of their clock's mean arrival at SS (ps), under sign-off's 62.5 and 125 ps, since
+# sign-off extracts and derates on its own. In run r28 the request queue's entries stood 79 ps after the mean.
+set eco(port_skew_aims) {clk_core 50 clk_cfg 100}
+set eco(port_skew_rounds) 60
+# the most that one flavour swap moves a clock at SS (ps)
+set eco(port_skew_step) 15
 # The router has no incremental mode. On run r10's routed database, 580 new cells (573 for hold, 7 for
 # slew) changed 917 nets, and the router's first iteration then took 44 minutes on 8 threads over the whole
 # die and left 7,307 violations. On run r11's routed database, slew repair alone (4 buffers, 7 nets changed)
