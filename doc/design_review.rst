@@ -381,16 +381,20 @@ present plan.
        permission (+89.9 ps in release 1.1) as the tight class, not the U
        write data.
      - high
-     - Each macro gate is sized for its pin, placed beside it and fed from
-       the tree one level above the leaves, then delayed so that the
-       macro's clock arrival lands on release 1.1's within a few ps at SS
-       and FF. After the clock stage, before routing, each macro's arrival,
-       the setup of the U class into ``wd_in``, ``we_in`` and ``ce_in`` at
-       SS, and hold at the macro inputs at FF are reported for each bank
-       (Plan of llc_tag, section Clock trees).
-     - the clock stage's report of the macros of each bank, and the
-       sign-off slack
-     - open
+     - Each macro gate is sized for its pin (``ICGx8DC``), placed beside
+       it and fed from the tree two levels above the leaf that clocked the
+       macro in release 1.1, then delayed and trimmed in flavour so that
+       the macro's clock lands on that leaf's arrival. One level above
+       proved too late (run r27). After the clock stage, before routing,
+       each macro's arrival, the setup of the U class into ``wd_in``,
+       ``we_in`` and ``ce_in`` at SS, and hold at the macro inputs at FF
+       are reported for each bank (Plan of llc_tag, section Clock trees).
+       Against release 1.1's own tree, which stood on another placement,
+       the arrivals differ by up to 33 ps macro by macro.
+     - ``make macro-clock-cts`` (run r29: 18 of 20 macros within 5 ps of
+       their reference at SS, worst U +1.7 ps before global route), and
+       the sign-off slack (run r29: setup +0.2 ps, hold +5.0 ps at FF)
+     - closed, run r29
    * - P2
      - Release 1.3's bench and reference model, which check release 1.2's
        function, are locked. The commits of releases 1.1 and 1.2 carry
@@ -398,12 +402,11 @@ present plan.
        the present lock fails the ``lock`` check, and the README's recipe
        for rebuilding a release ends in SIGNOFF FAIL.
      - medium
-     - None in the design. The README states that such a rebuild fails
-       ``lock`` on those two files alone and that every other check is as
-       signed. Release 1.2 is run again from a clean checkout of a0508d2
-       before the bench is locked, and that run is its record.
-     - README, release table
-     - open
+     - None in the design. The README and the integration notes state that
+       such a rebuild fails ``lock`` on those files and that every other
+       check is as runs r23 and r25 signed it.
+     - README, section Releases
+     - closed
    * - S2
      - A failing bench item is listed in ``tb/pending`` and a missed target
        of the sign-off configuration in ``signoff/pending``. With both files
@@ -414,8 +417,8 @@ present plan.
        included, stands in ``tb/pending``, whose locked row ``*`` admits
        any item, and no ``signoff/pending`` is written.
      - every sign-off run, with one list of open items (``tb/pending``) and
-       no ``signoff/pending`` beside it
-     - open
+       no ``signoff/pending`` beside it (runs r28 and r29)
+     - closed, run r29
    * - S4
      - The outline is frozen, and the floorplan check fails when the
        synthesized cells and the macros are more than half a point from 53%
@@ -426,10 +429,9 @@ present plan.
      - Starting utilization stays within half a point of 53% in the frozen
        outline, so the synthesized cells have a budget of about 7,893 um2
        (0.535 x 62,006.9 - 25,280.6), checked at the first synthesis.
-     - floorplan check on the first synthesis, with utilization within
-       half a point of 53% in the frozen outline and synthesized cell area
-       within about 7,893 um2
-     - open
+     - floorplan check on the first synthesis (run r27: 7,564.3 um2 of
+       cells, 52.97% at the floorplan), and in CI
+     - closed, run r27
 
 Lesser points taken into the plan: the power check takes the whole workload
 run, with the initialization sweep in which every macro is clocked (about

@@ -332,28 +332,46 @@ macro is enabled.
 
 The sign-off power analysis runs at SS with the activity of the workload run.
 Release 1.1 drew 116.9 mW in run r23, of which the macros drew 102.7 mW, the
-assumed figures and the fakeram view's own together:
+assumed figures and the fakeram view's own together. Release 1.3 gates the
+clock of every macro. Each of the 20 macros has a clock gate of its own,
+beside its clock pin, which passes only the edges in its bank's read slot,
+its write slot and the initialization sweep after a core reset. A tag
+macro's gate takes the write slot only when the op in stage U can write a
+tag. The assumed SRAM figures are full-rate figures and are kept unchanged
+with the clocks gated. Release 1.3 draws 91.1 mW in run r29, against the
+99 mW that it must not exceed:
 
-==============================  =====================
-group                           release 1.1 (run r23)
-==============================  =====================
-macro clock pins                43.2 mW
-other macro pins                3.5 mW
-SRAM, assumed                   56.0 mW
-clock tree and clock gates      4.8 mW
-registers                       5.0 mW
-logic                           4.4 mW
-total                           116.9 mW
-==============================  =====================
+==============================  =====================  =====================
+group                           release 1.1 (run r23)  release 1.3 (run r29)
+==============================  =====================  =====================
+macro clock pins                43.2 mW                18.8 mW
+other macro pins and leakage    3.5 mW                 3.0 mW
+SRAM, assumed                   56.0 mW                56.0 mW
+clock tree and clock gates      4.8 mW                 5.0 mW
+registers                       5.0 mW                 4.8 mW
+logic                           4.4 mW                 3.6 mW
+total                           116.9 mW               91.1 mW
+==============================  =====================  =====================
 
-Release 1.3 gates the clock of every macro, and must draw at most 99 mW at
-the workload. Each of the 20 macros has a clock gate of its own, beside its
-clock pin, which passes only the edges in its bank's read slot, its write
-slot and the initialization sweep after a core reset. A tag macro's gate
-takes the write slot only when the op in stage U can write a tag. The saving
-is made at the macro clock pins, while the gates and their enables add to
-the clock tree and the logic. The assumed SRAM figures are full-rate figures
-and are kept unchanged with the clocks gated.
+The release 1.3 column is ``make power-groups`` on run r29's sign-off run.
+Its clock tree row holds the 20 macro gates (0.11 mW). The macro clock pins
+follow each bank's duty at the workload, the share of ``clk_core`` edges
+that the gate passes, which the power check's activity and ``make
+macro-duty`` on the RTL give alike:
+
+======  ===========  ===========
+bank    tag macros   replacement
+======  ===========  ===========
+0       0.425        0.529
+1       0.392        0.478
+2       0.443        0.542
+3       0.407        0.504
+======  ===========  ===========
+
+At other traffic the duty scales with the ops per bank: each op clocks its
+bank's replacement macro twice and its tag macros once or twice. The cells
+draw 13.4 mW in the groups above. Further clock gating of registers was not
+tried in this release.
 
 The macro rows draw about 2.1 W/mm2 on the assumed figures, the highest
 density in the block, and the block's supply mesh is sized for it.

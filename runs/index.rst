@@ -5,10 +5,9 @@ Every run that decided something, in order. Slack figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 38 ps setup uncertainty, before
 the clock tree (ideal clocks) up to r03 and with the built tree from r04 on.
 Hold is the worst over the slow and fast corners. Area is standard-cell area
-without macros. ``runs/signoff.csv`` holds the main figures of the signing runs of both
-configurations, as ``make record`` (``signoff run --record``) writes them:
-rows ``llc_tag`` from run r23 and rows ``llc_tag_eco`` from run r25.
-``make signoff`` compares each run with them.
+without macros. ``runs/signoff.csv`` holds the main figures of the signing run of the
+present release, as ``make record`` (``signoff run --record``) writes them,
+from run r29. ``make signoff`` compares its run with them.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +296,26 @@ rows ``llc_tag`` from run r23 and rows ``llc_tag_eco`` from run r25.
      - not run
      - 7,564 (synthesis)
      - `r27_release_1_3_clock_stage`_
+   * - r28 release 1.3 routed, whole sign-off run
+     - ad46a74 (final stage by hand)
+     - GDS; SIGNOFF FAIL (port skew of clk_core at SS, 79.0 ps; record)
+     - +1.3 (sign-off, extracted)
+     - 0 (sign-off)
+     - +7.2 at SS, +5.2 at FF (sign-off, extracted)
+     - as r27
+     - 0 (router); DRC and LVS pass
+     - 9,768 final
+     - `r28_release_1_3_first_routed`_
+   * - r29 sign-off of release 1.3
+     - d426cde
+     - GDS; whole sign-off run with --record, SIGNOFF PASS
+     - +0.2 (sign-off, extracted)
+     - 0 (sign-off)
+     - +7.4 at SS, +5.0 at FF (sign-off, extracted)
+     - 25 tracks in 12 gcells, one row at y = 88 um
+     - 0 (router); DRC and LVS pass
+     - 9,787 final
+     - `r29_release_1_3_signoff`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -324,3 +343,5 @@ rows ``llc_tag`` from run r23 and rows ``llc_tag_eco`` from run r25.
 .. _r25_release_1_2_signoff: r25_release_1_2_signoff.rst
 .. _r26_release_1_1_clock_stage: r26_release_1_1_clock_stage.rst
 .. _r27_release_1_3_clock_stage: r27_release_1_3_clock_stage.rst
+.. _r28_release_1_3_first_routed: r28_release_1_3_first_routed.rst
+.. _r29_release_1_3_signoff: r29_release_1_3_signoff.rst
