@@ -720,22 +720,36 @@ is built in three steps:
    macro's clock pin would give an edge far over the 60 ps clock-pin slew
    limit. Left on the net, the macro gates would be balanced as sinks and hung
    on leaves, so that the gate's delay came on top of the leaf's.
-2. Each macro gate's clock input joins the net one level above the leaves,
-   the input net of the nearest ungated leaf buffer that clocks registers of
-   its bank. Where that leaf is more than 30 um away, because the bank's
-   nearby registers all sit behind clock gates, the nearest ungated leaf
-   serves.
+2. Each macro gate's clock input joins the net two levels above the nearest
+   ungated leaf buffer that clocks registers of its bank, which is the
+   macro's reference leaf. Where that leaf is more than 30 um away, because
+   the bank's nearby registers all sit behind clock gates, the nearest
+   ungated leaf serves. One level above, the gate (about 35 ps at SS) came
+   out as late as the leaf itself or later, and the balance cannot pull a
+   branch in (run r27).
 3. The builder leaves its leaves and gated subtrees a few hundred ps apart.
    Every leaf net, gated or not, that arrives before the median leaf is
    delayed by buffers at its driver's input to that median. Leaves that
    arrive later stay as they are. Each macro branch is delayed in the same
-   way at its gate's clock input, so that the macro's clock arrival lands
-   within a few ps of release 1.1's at the same pin, at SS and at FF. The
-   buffers are placed at the pin that they delay. Placed at a macro's origin,
-   a corner up to 84 um from its clock pin, they made each macro clock run out
-   and back over one long wire, whose delay does not scale with the corner,
-   so the macros were clocked up to 132 ps after their capture registers at
-   FF (run r07).
+   way at its gate's clock input to its reference leaf's arrival, or to the
+   median where the leaf is earlier, which is where the macro's clock stood
+   when it hung on that leaf in releases 1.1 and 1.2. A whole delay buffer
+   is 20 to 34 ps at SS, so the gate and the delay buffers ahead of it then
+   take the threshold-voltage flavours that land the macro nearest its aim
+   (18 of 20 within 5 ps in run r29). The buffers are placed at the pin that
+   they delay. Placed at a macro's origin, a corner up to 84 um from its
+   clock pin, they made each macro clock run out and back over one long
+   wire, whose delay does not scale with the corner, so the macros were
+   clocked up to 132 ps after their capture registers at FF (run r07).
+
+The builder balances a register group's clock gate as a sink and puts its
+own delay buffers ahead of the gate, so the registers behind a gate can come
+out a subtree's depth after the others. The request queue's entries did, 79
+ps after the mean of the port registers at SS in run r28, against the 62.5 ps
+that port skew allows. The final stage therefore swaps the clock buffers and
+gates above the latest port registers one flavour faster until every port
+register of ``clk_core`` is within 50 ps of the mean in its own view (17
+swaps in run r29, 59.4 ps at sign-off).
 
 Two timing classes bound each macro's arrival. An earlier arrival takes setup
 from the U-stage paths into ``wd_in``, ``we_in`` and ``ce_in`` at SS, which
@@ -745,9 +759,10 @@ at FF, which release 1.1 met with +5.2 ps only after the clock buffers ahead
 of bank 2's replacement macro were swapped (run r23). The write-data pins
 cannot take more hold buffers, because their nets also carry the U-stage
 setup path (section Hold at the macro pins). The clock stage therefore
-reports, for each bank and before routing, every macro's clock arrival
-against release 1.1's, the setup of the U class into the macro pins at SS,
-and hold at the macro inputs at FF.
+reports, for each bank and before routing, every macro's clock arrival, the
+setup of the U class into the macro pins at SS, and hold at the macro inputs
+at FF (``make macro-clock-cts``), and run r26 gives release 1.1's figures
+from the same report.
 
 ``clk_cfg`` enters on the east edge. Its leaves are balanced in step 3 to the
 same target as those of ``clk_core``, which delays the tree to the insertion
