@@ -64,7 +64,39 @@ Sign-off run
 
   SIGNOFF PASS llc_tag: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` is this run's record.
+``runs/signoff.csv`` is this run's record. ``make signoff-own`` then passed
+all 19 own checks, among them (each with its failing case where it has one):
+
+=================================  ==========================================
+own check                          result
+=================================  ==========================================
+``vt-share-routed``                SLVT 9.9% of 59,399 cells
+``check-spares``                   90 groups, 1,260 cells, 2.12%
+``scan-shift``                     16 chains over 843 cycles
+``four-state-netlist``             control outputs known over 608 cycles
+``farthest-bank``                  bank 2: T +509.1, O +313.8, U +206.6 ps;
+                                   U of banks 0, 1, 3: +249.5, +152.8,
+                                   +304.5 ps
+``rate-depth16``                   1.000 lookups per cycle at 16 entries
+``permission-paths``               setup at SS: bank 0 +74.2, 1 +51.8,
+                                   2 +31.1, 3 +47.8 ps; hold at FF +131.1 ps
+                                   or more
+``macro-clock``                    sign-off parasitics: worst U +10.3 ps and
+                                   worst macro hold at FF +5.1 ps (bank 2),
+                                   gate checks +300.0 ps setup at SS and
+                                   +105.2 ps hold at FF
+``power-groups``                   91.10 mW, as below
+=================================  ==========================================
+
+The bypass permission to the macro pins had +89.9 to +165.5 ps in release
+1.1 and +11.8 to +83.0 ps in release 1.2, whose dirty term was wired in metal
+at the permission's branch points. In the RTL synthesis places it, and bank
+2 has +31.1 ps. ``signoff run signoff/llc_tag.toml --release`` on the same
+database::
+
+  SIGNOFF PASS llc_tag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record compared (37 of 37).
 
 =================================  ===============  ===============  ===============
 figure                             release 1.2      r28              r29
