@@ -26,34 +26,34 @@ if not groups:
     raise SystemExit("layout_picture: no spare cells in " + os.environ["PICTURE_DEF"])
 layout = view.active_cellview().layout()
 top = view.active_cellview().cell
-marker = layout.layer(pya.LayerInfo(1000, 0, "spare groups"))
+
+
+def marker_layer(number, name, colour):
+    props = pya.LayerPropertiesNode()
+    props.source = "%d/0@1" % number
+    props.fill_color = colour
+    props.frame_color = colour
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+    return layout.layer(pya.LayerInfo(number, 0, name))
+
+
+marker = marker_layer(1000, "spare groups", 0xFFFFFF)
 for points in groups.values():
     xs = [point[0] for point in points]
     ys = [point[1] for point in points]
     box = pya.DBox(min(xs) - 1.5, min(ys) - 1.5, max(xs) + 1.5, max(ys) + 1.5)
     top.shapes(marker).insert(box)
-props = pya.LayerPropertiesNode()
-props.source = "1000/0@1"
-props.fill_color = 0xFFFFFF
-props.frame_color = 0xFFFFFF
-props.dither_pattern = 0
-view.insert_layer(view.end_layers(), props)
 print("layout_picture: %d spare groups marked" % len(groups))
 
-# The macros' clock gates, as red boxes 4 um across, each at its macro's clock pin
+# the macro clock gates, as red boxes 4 um across at their origins
 gates = re.findall(r"^\s*- (\S*u_gate_(?:macro|repl)\S*) ICG\S+ .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.M)
 if len(gates) != 20:
     raise SystemExit("layout_picture: %d macro clock gates in %s, not 20" % (len(gates), os.environ["PICTURE_DEF"]))
-gate_marker = layout.layer(pya.LayerInfo(1001, 0, "macro clock gates"))
+gate_marker = marker_layer(1001, "macro clock gates", 0xFF2020)
 for name, x, y in gates:
-    centre = pya.DPoint(int(x) / units, int(y) / units)
-    top.shapes(gate_marker).insert(pya.DBox(centre.x - 2.0, centre.y - 2.0, centre.x + 2.0, centre.y + 2.0))
-props = pya.LayerPropertiesNode()
-props.source = "1001/0@1"
-props.fill_color = 0xFF2020
-props.frame_color = 0xFF2020
-props.dither_pattern = 0
-view.insert_layer(view.end_layers(), props)
+    origin = pya.DPoint(int(x) / units, int(y) / units)
+    top.shapes(gate_marker).insert(pya.DBox(origin.x - 2.0, origin.y - 2.0, origin.x + 2.0, origin.y + 2.0))
 print("layout_picture: %d macro clock gates marked" % len(gates))
 
 view.max_hier()
