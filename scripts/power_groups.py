@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: power_groups.py SIGNOFF_RUN_DIR [LIMITS_TOML]
+import functools
 import os
 import re
 import sys
@@ -22,6 +23,7 @@ for path in (instances_file, activity_file, limits_file):
         fail("no " + path)
 
 # energy of one clock edge of each macro, from its Liberty view
+@functools.cache
 def edge_energy(macro):
     text = open(os.path.join(library_dir, macro + ".lib")).read()
     if not re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)", text):
