@@ -277,8 +277,9 @@ are clocked by ``clk_core`` and chain 15 by ``clk_cfg``, and no chain mixes
 the two. Shift runs at 100 MHz on both clocks with ``scan_en`` high, and the
 scan ports have 3.0 ns budgets in that mode. ``scan_en`` must be low in
 functional operation. While it is high the macros are disabled, so shifting
-leaves their contents unchanged. Chains 0 to 14 hold 778 or 779 flip-flops
-each and chain 15 holds 148. The netlist gives their exact order.
+leaves their contents unchanged. Functional operation after a shift starts
+with both resets. Chains 0 to 14 hold 778 or 779 flip-flops each and chain 15
+holds 148. The netlist gives their exact order.
 
 Spare cells
 -----------

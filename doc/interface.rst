@@ -210,7 +210,8 @@ writeback address is then that way's tag and the set. The data-array command
 has no room for an address, so the response carries it.
 
 A response is not offered while the command FIFO still holds an
-``EVICT_FILL`` or ``WRITEBACK`` of an op issued before it. A requester that
+``EVICT_FILL`` or ``WRITEBACK`` of an op issued before it, and is offered
+from the edge at which that command leaves. A requester that
 misses and then reads memory therefore never overtakes a memory write that
 the block has ordered. ``READ`` and ``FILL`` hold no response back, and an
 op's own command does not hold its own response, so the 6-cycle bound is
@@ -287,13 +288,15 @@ The rules below settle every case where two ops meet.
   granted. While it holds more than 12, the victim wins. Victim grants made
   while a request is eligible are counted until a request is granted. At
   three, an eligible request is granted whatever the victim queue holds.
+  After a core reset the request is granted first.
 * Credits. An op issues only while the response FIFO has room for it and, if
   its opcode can send a command (every op but ``MAKE_INVALID``,
   ``LOOKUP`` and the reserved opcodes), while the command FIFO has room. Both
   FIFOs hold 8 words. Room is counted from issue: an op holds its slots until
   its words leave the FIFOs, and a command slot that it turns out not to need
-  is returned when the op leaves stage U. An op never stalls after it has
-  issued.
+  is returned at E6, when the op's response enters the response FIFO. A slot
+  freed at an edge serves an issue from the next edge on. An op never stalls
+  after it has issued.
 * Global state. The selector, the bypass exponent and the LFSR change in
   issue order, one op at a time.
 
@@ -354,7 +357,8 @@ with leader sets taking the place of the auxiliary tag directory.
   ``armed`` and ``kept``.
 * A demand request that hits the competitor way of an armed tracker with
   ``kept`` set is an effective bypass: ``e`` falls by 1 (the probability
-  doubles) and the tracker is cleared.
+  doubles) and the tracker is cleared. A demand hit on the competitor way is
+  an effective bypass even when the op invalidates that way.
 * A demand request that misses, in a set whose armed tracker's competitor tag
   equals its tag bits 15:0, is an ineffective bypass: ``e`` rises by 1 and
   the tracker is cleared.
@@ -402,7 +406,10 @@ register, or one that is not word aligned, reads 0 and answers ``SLVERR``
 whatever its data and strobes. A write to ``SELECTOR`` or ``LFSR`` merges
 the selected bytes, and the zero rule of ``LFSR`` applies to the merged
 value. ``EXPONENT`` clamps ``wdata[3:0]``, so a written 0 becomes 1. A write
-whose strobes select none of a register's bytes still counts as a write.
+whose strobes select none of a register's bytes still counts as a write. A
+write is accepted at the later of its address and data handshakes. A write
+merges its bytes into the value held before its edge, and an op's update at
+that edge is lost.
 
 =========  =================  ======  ===========  =======================================
 address    name               access  reset        contents
@@ -416,6 +423,8 @@ address    name               access  reset        contents
 ``0x01C``  ``PARITY_INJECT``  RW      0            [0] armed; write 1 to arm, 0 to disarm
 ``0x100``  counters           RO/W                 0x100 + 4n, n from 0 to 11; a write clears
 =========  =================  ======  ===========  =======================================
+
+Bits that the table does not list read 0 and ignore writes.
 
 ``CONTROL`` lives in the ``clk_cfg`` domain. ``SELECTOR``, ``EXPONENT``,
 ``LFSR``, ``PARITY_INJECT`` and the counters live in the ``clk_core``

@@ -31,17 +31,17 @@ copy                         constant                          expected failure
 
 Outputs and logs go to ``build/model/``. Fields of idle queue entries, FIFO
 slots and pipeline stages are undefined, so that an empty slot has one state.
-The figures below are from ``make model`` on release 1.3's sources.
+The figures below are from ``make model`` on release 1.4's sources.
 
-===========================  ==========  ===================  ===========  ================
-model                        state bits  states               rules fired  time (2 threads)
-===========================  ==========  ===================  ===========  ================
-``llc_messages``             171         234,042              718,785      6 s
-``llc_pipeline``             266         4,340,022            11,376,239   81 s
-``llc_messages_weak``        171         error after 30,465   71,835       under 1 s
-``llc_pipeline_weak``        266         error after 9,667    15,885       1 s
-``llc_pipeline_dirty_weak``  266         error after 719,481  1,178,346    5 s
-===========================  ==========  ===================  ===========  ================
+===========================  ==========  =====================  ===========  ================
+model                        state bits  states                 rules fired  time (2 threads)
+===========================  ==========  =====================  ===========  ================
+``llc_messages``             171         234,042                718,785      9 s
+``llc_pipeline``             266         4,267,278              11,081,383   127 s
+``llc_messages_weak``        171         error after 16,428     38,306       under 1 s
+``llc_pipeline_weak``        266         error after 671,057    909,574      8 s
+``llc_pipeline_dirty_weak``  266         error after 3,031,102  6,657,718    83 s
+===========================  ==========  =====================  ===========  ================
 
 With two threads the point at which a weakened copy stops varies from run to
 run.
@@ -159,11 +159,10 @@ Dirty victims
 
 The rule that a dirty victim is never bypassed came with release 1.2. It was
 first checked on a patched copy of release 1.1's pipeline model (commit
-1703764) and is now part of ``model/llc_pipeline.m``. With the rule the model
-reaches the same 4,340,022 states as release 1.1's model, with 888 fewer
-rules fired (11,377,127 for release 1.1's). The rule only removes
-transitions, and the equal count shows that every state that a dirty bypass
-reaches is also reached by another path. The trace of ``llc_pipeline_dirty_weak`` ends with a dirty
+1703764) and is now part of ``model/llc_pipeline.m``. The rule only removes
+transitions. In release 1.3's model it left the state count at 4,340,022
+and fired 888 fewer rules, so every state that a dirty bypass reaches is also
+reached by another path. The trace of ``llc_pipeline_dirty_weak`` ends with a dirty
 victim that misses a full set and is bypassed. The testbench fails on any
 bypassed dirty victim in every run, and ``+test=bypass`` sends dirty and
 clean victims into full sets while the draw often permits a bypass.
@@ -213,15 +212,15 @@ Order and conflicts       The wait-for masks of an op accepted at edge k cover
                           the entries still queued after edge k. An entry that
                           issues at edge k is not waited for.
 Order and conflicts       The grant alternates on the last grant made, whether
-                          or not both queues offered an op. The count of
-                          consecutive victim grants rises on a victim grant
-                          while an eligible request waits, and is cleared by a
-                          request grant or a victim grant with no eligible
-                          request.
+                          or not both queues offered an op, and the request
+                          wins the first grant after reset. The count of
+                          victim grants made while an eligible request waits
+                          is kept until a request is granted.
 Order and conflicts       FIFO room is counted from issue. An op holds a
                           response slot, and a command slot if its opcode can
                           send a command, until its word leaves the FIFO. An
-                          unused command slot is returned when the op leaves U.
+                          unused command slot is returned at E6, when the
+                          op's response enters the response FIFO.
 Parity                    Ways repaired by the op issued one edge earlier to
                           the same set are written invalid with good parity in
                           the next op's own merged write. Invalid entries are

@@ -236,10 +236,10 @@ head, if eligible. When only one offers, it is granted. When both offer:
   granted.
 * Otherwise the grant alternates. The queue that was not granted last is
   granted.
-* Consecutive victim grants made while a request was eligible are counted. A
-  request grant, or a victim grant with no request eligible, clears the count.
-  When it reaches three, an eligible request is granted ahead of the victim
-  even while the victim queue is over three quarters full.
+* Victim grants made while a request is eligible are counted until a request
+  is granted. When the count reaches three, an eligible request is granted
+  ahead of the victim even while the victim queue is over three quarters
+  full.
 
 Global state order
 ~~~~~~~~~~~~~~~~~~

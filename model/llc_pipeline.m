@@ -504,8 +504,6 @@ ruleset response_pop: boolean; command_pop: boolean;
         granted_op := victim_queue[victim_pick].op;
         if request_offers then
           victim_streak := victim_streak + 1;
-        else
-          victim_streak := 0;
         end;
       else
         granted_op := request_queue[request_pick].op;
@@ -709,7 +707,8 @@ begin
   response_fifo := 0;
   command_credits := COMMAND_DEPTH;
   command_fifo := 0;
-  last_grant_victim := false;
+  -- the request wins the first grant after reset
+  last_grant_victim := true;
   victim_streak := 0;
   offered := 0;
   inject_armed := true;
