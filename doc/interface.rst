@@ -20,9 +20,10 @@ Every transfer is valid/ready: a word moves at a rising edge of its clock
 where both valid and ready are high. A valid, once raised, is held with its
 data until the transfer, unless a reset of its domain drops it (see Resets).
 Every output is driven from a flip-flop, gated only by the synchronized
-resets (the AXI4-Lite outputs by both, the core's after it is registered into
-``clk_cfg``). Every input goes to a flip-flop,
-except ``rsp_ready`` and ``dac_ready``, which pop their FIFOs.
+resets. The AXI4-Lite readies are gated by both, the core's after it is
+registered into ``clk_cfg``, and the AXI4-Lite responses by the configuration
+reset alone. Every input goes to a flip-flop, except ``rsp_ready`` and
+``dac_ready``, which pop their FIFOs.
 
 =================  =====  ====  =========  ==============================
 port               dir    bits  clock      edge and budget
@@ -476,34 +477,51 @@ port                    core reset (``rst_core_n``) alone            configurati
 ``rsp_valid``           low; queued responses are dropped            unaffected
 ``dac_valid``           low; queued commands are dropped             unaffected
 AXI4-Lite readies       low                                          low
-``cfg_bvalid``,         low; an access in progress is dropped        low; an access in progress is dropped
-``cfg_rvalid``
+``cfg_bvalid``,         held until taken; each accepted access is    low; an access in progress is dropped
+``cfg_rvalid``          answered once
 ======================  ===========================================  ==========================================
 
 The AXI4-Lite readies are low while either domain is in reset, because its
 registers live in both. They are registered, so they rise at the first
-``clk_cfg`` edge after the internal reset has fallen, and an access that
-waits through a configuration reset is accepted at the second ``clk_cfg``
-edge after it. Counted in ``clk_core`` cycles from the first ``clk_cfg`` edge
-that sees ``rst_cfg_n`` high, that is cycle 6. The AXI4-Lite port sees the core reset through a
-``clk_cfg`` register, so its readies and responses follow the core's
-internal reset at the next ``clk_cfg`` edge, at assertion and at release. An
-access to a ``clk_core`` register accepted in between is dropped with the
-reset, without a response. A core reset also returns ``SELECTOR``,
-``EXPONENT``, ``LFSR``, ``PARITY_INJECT`` and the counters to their reset
-values, drops every op in the queues and the pipeline without a response or
-command, and starts initialization. A configuration reset returns
-``CONTROL`` to its reset value, which ops issued afterwards sample; ops in
-flight are not affected.
+``clk_cfg`` edge after the internal configuration reset has fallen, and an
+access that waits through a configuration reset is accepted at the second
+``clk_cfg`` edge after it. Counted in ``clk_core`` cycles from the first
+``clk_cfg`` edge that sees ``rst_cfg_n`` high, that is cycle 6.
+
+The AXI4-Lite port sees the core reset through a ``clk_cfg`` register, so its
+readies follow the core's internal reset at the next ``clk_cfg`` edge, at
+assertion and at release. An access that waits through a core reset is
+therefore accepted at the second ``clk_cfg`` edge after the internal core
+reset falls. Only the configuration reset ends an access. An access accepted
+before the port closes for a core reset gets exactly one response, which is
+held until it is taken. A read returns the value that it read when it was
+accepted. A write whose address or data was taken before the port closed
+completes when the other half is taken after the port opens again, and it is
+then answered. A write to a ``clk_core`` register that would act at an edge
+where the internal core reset is high is lost, and it is still answered. A
+``CONTROL`` write accepted at the ``clk_cfg`` edge where the port closes for
+a core reset is kept.
+
+The core's registers and ``STATUS[0]`` take their reset values at the first
+``clk_core`` edge after the internal core reset rises. A core reset returns
+``SELECTOR``, ``EXPONENT``, ``LFSR``, ``PARITY_INJECT`` and the counters to
+their reset values, drops every op in the queues and the pipeline without a
+response or command, and starts initialization. A configuration reset returns
+``CONTROL`` to its reset value, which ops issued afterwards sample, and ops
+in flight are not affected. ``CONTROL`` takes its reset value at the first
+``clk_cfg`` edge after the internal configuration reset rises.
 
 Initialization writes every row of every macro (all ways invalid with good
 parity, every value 3, trackers cleared), one row per cycle in all banks at
-once, for 256 cycles. ``req_ready`` and ``vic_ready`` rise at the end, and
-``STATUS[0]`` reads 1. A request offered in the first cycle after that is
+once, for 256 cycles. ``req_ready`` and ``vic_ready`` rise at the 256th
+``clk_core`` edge after the internal core reset falls, and ``STATUS[0]``
+turns 1 at that edge. A request offered in the first cycle after that is
 accepted.
 
-A transfer accepted before the internal reset rises belongs to the logic that
-the reset then clears, so it is dropped with it.
+A request or victim accepted before the internal core reset rises belongs to
+the logic that the reset then clears, so it is dropped with it. A write
+accepted at the ``clk_cfg`` edge where the configuration reset rises still
+acts, and only its response is dropped.
 
 Pin order
 ---------
@@ -573,8 +591,12 @@ Earlier releases
 
 Release 1.3 differs from release 1.2 only inside the block, where the clock
 of every SRAM macro is gated, so nothing at the ports or in the registers
-tells the two apart. Releases 1.0 and 1.1 share one RTL and differ from this
-specification in ``ID`` and in the bypass of a dirty victim.
+tells the two apart. Releases 1.0 to 1.3 differ from this specification at the
+AXI4-Lite port through a core reset alone. There an access that the port had
+accepted lost its response, or a write its address, when the port closed,
+and the readies rose one ``clk_cfg`` edge later than section Resets gives.
+Releases 1.0 and 1.1 share one RTL and differ from this specification also in
+``ID`` and in the bypass of a dirty victim.
 
 =========  ===============  ====================================================
 release    ``ID``           dirty victim that misses with the bypass drawn

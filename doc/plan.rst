@@ -374,16 +374,18 @@ has no hold check, because the input is asynchronous.
 
 The synchronized reset of a domain gates every ready and valid of that
 domain's ports directly, after the port flip-flop, so no transfer is accepted
-or offered while it is high. It is
-also the synchronous reset of every control flip-flop. Payload registers
+or offered while it is high. It is also the synchronous reset of every
+control flip-flop. Payload registers
 (queue entries, captured rows, FIFO words) have no reset, since every output's
 data is qualified by its valid. Every ``clock_gate`` has its domain's reset
 ORed into its enable, so gated control flops are clocked during reset.
 
 Where one domain's reset is used in the other, it is first registered in that
 domain. The core reset is registered into ``clk_cfg``, where it holds the
-AXI4-Lite readies low and drops an access in progress, because the
-configuration registers live in both domains. A reset is held for at least
+AXI4-Lite readies low, because the configuration registers live in both
+domains. It gates no response and clears no channel state, so an access that
+the port has accepted is answered once. Only the configuration reset ends an
+access, as AMBA AXI4-Lite allows only the interface's own reset to. A reset is held for at least
 four cycles of its clock with the clock running. What each reset alone does
 at every port is given in Interface of llc_tag, section Resets.
 
@@ -1124,8 +1126,9 @@ run                        checks
                            low with dirty evictions and bypasses, one response
                            for every op
 ``+test=reset_core``       a core reset alone in mid-traffic and between edges,
-                           AXI4-Lite accesses during it, and an access in the
-                           first cycle after it ends
+                           AXI4-Lite accesses accepted before it, held through
+                           it and split across it, each answered once, and an
+                           access in the first cycle after it ends
 ``+test=reset_cfg``        the same for a configuration reset alone
 ``+test=axi``              every register, write and read timing against the
                            ``clk_cfg`` phase, seed load and injection applied once

@@ -56,7 +56,7 @@ module llc_cfg (
   reg  [31:0] write_data_q;
   reg  [3:0]  write_strb_q;
 
-  wire        rst_any;
+  wire        port_closed;
   wire        aw_take;
   wire        w_take;
   wire        fire;
@@ -74,12 +74,13 @@ module llc_cfg (
   reg  [31:0] read_value;
   reg         read_known;
 
-  // the registers live in both domains, so either reset closes the port
+  // The registers live in both domains, so either reset closes the port. An access that was accepted before a
+  // core reset still gets its response, so only the configuration reset clears the channels.
   always @(posedge clk) begin
     core_rst_q <= core_rst;
   end
 
-  assign rst_any = rst | core_rst_q;
+  assign port_closed = rst | core_rst_q;
 
   // clk_cfg phase for the core side
   always @(posedge clk) begin
@@ -93,9 +94,9 @@ module llc_cfg (
   assign phase = phase_q;
 
   // write channel, address and data in either order, one write at a time
-  assign cfg_awready = aw_ready_q & ~rst_any;
-  assign cfg_wready = w_ready_q & ~rst_any;
-  assign cfg_bvalid = b_valid_q & ~rst_any;
+  assign cfg_awready = aw_ready_q & ~port_closed;
+  assign cfg_wready = w_ready_q & ~port_closed;
+  assign cfg_bvalid = b_valid_q & ~rst;
   assign cfg_bresp = b_resp_q;
 
   assign aw_take = cfg_awvalid & cfg_awready;
@@ -123,7 +124,7 @@ module llc_cfg (
   assign write_known = |core_select | (write_address == 12'h000) | (write_address == 12'h004) | (write_address == 12'h008);
 
   always @(posedge clk) begin
-    if (rst_any) begin
+    if (rst) begin
       aw_ready_q <= 1'b0;
       w_ready_q <= 1'b0;
       aw_held_q <= 1'b0;
@@ -171,8 +172,8 @@ module llc_cfg (
   assign write_strb = write_strb_q;
 
   // read channel
-  assign cfg_arready = ar_ready_q & ~rst_any;
-  assign cfg_rvalid = r_valid_q & ~rst_any;
+  assign cfg_arready = ar_ready_q & ~port_closed;
+  assign cfg_rvalid = r_valid_q & ~rst;
   assign cfg_rdata = r_data_q;
   assign cfg_rresp = r_resp_q;
 
@@ -209,7 +210,7 @@ module llc_cfg (
   end
 
   always @(posedge clk) begin
-    if (rst_any) begin
+    if (rst) begin
       ar_ready_q <= 1'b0;
       r_valid_q <= 1'b0;
     end else begin

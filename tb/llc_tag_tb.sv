@@ -183,6 +183,7 @@ module llc_tag_tb;
   longint core_ready_edge = NEVER;
   bit     core_ready_seen = 1'b0;
   bit     vic_ready_seen = 1'b0;
+  bit     status_before_reset = 1'b0;
 
   function automatic bit core_gated(longint e);
     return e >= core_fall + 2 && e <= core_rise + 1;
@@ -192,9 +193,35 @@ module llc_tag_tb;
     return e >= core_fall + 2 && e <= core_rise + 1 + INIT_CYCLES;
   endfunction
 
+  function automatic bit cfg_gated(longint e);
+    return e >= cfg_fall + 4 && e <= cfg_rise + 2;
+  endfunction
+
+  // the port sees the internal core reset one clk_cfg edge late, at assertion and at release
+  function automatic longint port_close_edge();
+    return next_cfg_edge(core_fall + 1);
+  endfunction
+
+  function automatic longint port_open_edge();
+    return next_cfg_edge(core_rise + 1) + 2;
+  endfunction
+
   function automatic bit axi_gated(longint e);
-    return (e >= cfg_fall + 4 && e <= cfg_rise + 2) ||
-           (e >= next_cfg_edge(core_fall + 1) + 2 && e <= next_cfg_edge(core_rise + 1));
+    return cfg_gated(e) || (e > port_close_edge() && e < port_open_edge());
+  endfunction
+
+  // edge at which a half first offered at clk_cfg edge e is taken, across the latest core reset
+  function automatic longint port_accepts(longint e);
+    if (e > port_close_edge() && e < port_open_edge())
+      return port_open_edge();
+    return e;
+  endfunction
+
+  // STATUS[0] as a read accepted at edge e returns it
+  function automatic bit status_at(longint e);
+    if (e <= core_fall + 2)
+      return status_before_reset;
+    return e > core_rise + 1 + INIT_CYCLES;
   endfunction
 
   function automatic longint next_cfg_edge(longint e);
@@ -544,7 +571,10 @@ module llc_tag_tb;
     victims_waiting.delete();
     commands_expected.delete();
     commands_seen.delete();
-    model.reset(e);
+
+    // the registers take their reset values one edge after the internal reset rises
+    model.flush_writes(e);
+    model.reset(e + 1);
     exact_timing = 1'b1;
     last_issue = -100;
     foreach (bank_issue[b])
@@ -898,9 +928,21 @@ module llc_tag_tb;
   bit        next_bready = 1'b0;
   bit        next_arvalid = 1'b0;
   bit        next_rready = 1'b0;
+  bit        hold_bready = 1'b0;
+  bit        hold_rready = 1'b0;
+  bit        hold_second = 1'b0;
+  longint    wr_aw_edge = 0;
+  longint    wr_w_edge = 0;
+  bit        rd_status = 1'b0;
+  longint    writes_accepted = 0;
+  longint    writes_answered = 0;
+  longint    reads_accepted = 0;
+  longint    reads_answered = 0;
+  longint    accesses_dropped = 0;
 
+  // a write that would act while the core sees its reset is lost
   function automatic void config_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, longint e);
-    if (is_core_register(address))
+    if (is_core_register(address) && !(e + 1 >= core_fall + 2 && e + 1 <= core_rise + 1))
       model.post_write(address, data, strobe, e + 1);
     if (address == ADDR_CONTROL) begin
       bit [3:0]     new_value;
@@ -914,7 +956,8 @@ module llc_tag_tb;
     end
   endfunction
 
-  function automatic void config_read_check(bit [11:0] address, bit [31:0] data, bit [1:0] resp, longint accepted);
+  function automatic void config_read_check(bit [11:0] address, bit [31:0] data, bit [1:0] resp, longint accepted,
+                                            bit status);
     bit [1:0] wanted_resp;
     wanted_resp = is_mapped(address) ? 2'd0 : 2'd2;
     if (resp != wanted_resp)
@@ -931,10 +974,8 @@ module llc_tag_tb;
     end else if (address == ADDR_STATUS) begin
       if (data[31:1] != 31'h0)
         fail($sformatf("STATUS read %08h", data));
-      if (accepted < core_rise + 1 + INIT_CYCLES && data[0])
-        fail("STATUS shows initialization done during initialization");
-      if (core_ready_seen && accepted > core_ready_edge + 4 && accepted > core_rise && !data[0])
-        fail("STATUS shows initialization not done after it ended");
+      if (data[0] != status)
+        fail($sformatf("STATUS read %0d, accepted at edge %0d, expected %0d", data[0], accepted, status));
     end else begin
       read_check_t check;
       check.address = address;
@@ -960,14 +1001,20 @@ module llc_tag_tb;
     ar_hs = cfg_arvalid && cfg_arready;
     r_hs = cfg_rvalid && cfg_rready;
 
-    if (checks_on && axi_gated(e) && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
-      fail($sformatf("AXI port active in reset: awready=%0d wready=%0d arready=%0d bvalid=%0d rvalid=%0d",
-                     cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));
-    if (checks_on && !axi_gated(e)) begin
+    if (checks_on && axi_gated(e) && (cfg_awready || cfg_wready || cfg_arready))
+      fail($sformatf("AXI port ready in reset: awready=%0d wready=%0d arready=%0d", cfg_awready, cfg_wready,
+                     cfg_arready));
+    if (checks_on && cfg_gated(e) && (cfg_bvalid || cfg_rvalid))
+      fail($sformatf("AXI response in the configuration reset: bvalid=%0d rvalid=%0d", cfg_bvalid, cfg_rvalid));
+
+    // a core reset neither drops nor changes a response
+    if (checks_on && !cfg_gated(e)) begin
       if (b_hold && (!cfg_bvalid || cfg_bresp != b_held))
-        fail("write response changed while held");
+        fail($sformatf("write response changed while held: bvalid=%0d bresp=%0d, held %0d", cfg_bvalid, cfg_bresp,
+                       b_held));
       if (r_hold && (!cfg_rvalid || {cfg_rresp, cfg_rdata} != r_held))
-        fail("read data changed while held");
+        fail($sformatf("read data changed while held: rvalid=%0d rresp=%0d rdata=%08h, held %0d %08h", cfg_rvalid,
+                       cfg_rresp, cfg_rdata, r_held[33:32], r_held[31:0]));
       if (cfg_bvalid && !(wr_active && wr_accepted))
         fail("bvalid with no write accepted");
       if (cfg_rvalid && !(rd_active && rd_accepted))
@@ -979,14 +1026,19 @@ module llc_tag_tb;
     r_held = {cfg_rresp, cfg_rdata};
 
     if (checks_on) begin
-      if (aw_hs)
+      if (aw_hs) begin
         wr_aw_done = 1'b1;
-      if (w_hs)
+        wr_aw_edge = e;
+      end
+      if (w_hs) begin
         wr_w_done = 1'b1;
+        wr_w_edge = e;
+      end
       if (wr_active && !wr_accepted && wr_aw_done && wr_w_done) begin
         wr_accepted = 1'b1;
         wr_accept_edge = e;
         wr_wait = 0;
+        writes_accepted++;
         config_write(wr_address, wr_data, wr_strobe, e);
       end
       if (b_hs && wr_active && wr_accepted) begin
@@ -994,17 +1046,21 @@ module llc_tag_tb;
           fail($sformatf("write of %03h answered %0d", wr_address, cfg_bresp));
         wr_active = 1'b0;
         wr_done = 1'b1;
+        writes_answered++;
       end
       if (ar_hs && rd_active && !rd_accepted) begin
         rd_accepted = 1'b1;
         rd_accept_edge = e;
         rd_wait = 0;
+        rd_status = status_at(e);
+        reads_accepted++;
       end
       if (r_hs && rd_active && rd_accepted) begin
         rd_data = cfg_rdata;
-        config_read_check(rd_address, cfg_rdata, cfg_rresp, rd_accept_edge);
+        config_read_check(rd_address, cfg_rdata, cfg_rresp, rd_accept_edge, rd_status);
         rd_active = 1'b0;
         rd_done = 1'b1;
+        reads_answered++;
       end
       if (cfg_bvalid && !b_hs)
         wr_wait++;
@@ -1032,11 +1088,13 @@ module llc_tag_tb;
       wr_gap_count = 0;
     else
       wr_gap_count++;
-    next_awvalid = wr_active && !wr_aw_done && (wr_order != 2 || (wr_w_done && wr_gap_count >= axi_gap));
-    next_wvalid = wr_active && !wr_w_done && (wr_order != 1 || (wr_aw_done && wr_gap_count >= axi_gap));
-    next_bready = axi_ready_delay == 0 || wr_wait >= axi_ready_delay;
+    next_awvalid = wr_active && !wr_aw_done &&
+                   (wr_order != 2 || (wr_w_done && wr_gap_count >= axi_gap && !hold_second));
+    next_wvalid = wr_active && !wr_w_done &&
+                  (wr_order != 1 || (wr_aw_done && wr_gap_count >= axi_gap && !hold_second));
+    next_bready = !hold_bready && (axi_ready_delay == 0 || wr_wait >= axi_ready_delay);
     next_arvalid = rd_active && !rd_accepted;
-    next_rready = axi_ready_delay == 0 || rd_wait >= axi_ready_delay;
+    next_rready = !hold_rready && (axi_ready_delay == 0 || rd_wait >= axi_ready_delay);
   end
 
   always @(posedge clk_cfg) begin : cfg_inputs
@@ -1072,6 +1130,10 @@ module llc_tag_tb;
   endfunction
 
   function automatic void abort_axi();
+    if (wr_active && wr_accepted)
+      accesses_dropped++;
+    if (rd_active && rd_accepted)
+      accesses_dropped++;
     wr_start = 1'b0;
     wr_active = 1'b0;
     rd_start = 1'b0;
@@ -1370,6 +1432,7 @@ module llc_tag_tb;
 
   task automatic assert_core_reset();
     #(period_ns * 0.3);
+    status_before_reset = status_at(edge_index + 1);
     rst_core_n = 1'b0;
     core_fall = edge_index + 1;
     core_rise = NEVER;
@@ -2705,13 +2768,169 @@ module llc_tag_tb;
 
   bit [36:0] held_victim_line = '0;
 
-  // core reset alone in mid-traffic
+  // register values before each trial, so that a read shows which side of the reset it saw
+  localparam bit [31:0] TRIAL_SELECTOR = 32'h2A5;
+  localparam bit [31:0] TRIAL_EXPONENT = 32'h9;
+  localparam bit [31:0] TRIAL_LFSR = 32'h1357_2468;
+
+  function automatic bit [31:0] trial_value(bit [11:0] address, bit after_reset);
+    case (address)
+      ADDR_SELECTOR: return after_reset ? 32'd512 : TRIAL_SELECTOR;
+      ADDR_EXPONENT: return after_reset ? 32'd6 : TRIAL_EXPONENT;
+      ADDR_LFSR: return after_reset ? LFSR_RESET : TRIAL_LFSR;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // one core reset with a write and a read offered at clk_cfg edge port_close_edge() + 2 * offset
+  task automatic reset_trial(bit [11:0] write_address, bit [31:0] value, int order, bit [11:0] read_address,
+                             int offset, bit odd_fall, int length, bit [1:0] hold, bit late_second);
+    longint    fall;
+    longint    offered;
+    longint    released;
+    longint    aw_offered;
+    longint    w_offered;
+    longint    writes_before;
+    longint    reads_before;
+    bit [3:0]  control_before;
+    bit        written;
+    bit [31:0] wanted;
+    bit [11:0] registers [4] = '{ADDR_SELECTOR, ADDR_EXPONENT, ADDR_LFSR, ADDR_INJECT};
+    string     trial;
+
+    settle();
+    axi_write(ADDR_SELECTOR, TRIAL_SELECTOR);
+    axi_write(ADDR_EXPONENT, TRIAL_EXPONENT);
+    axi_write(ADDR_LFSR, TRIAL_LFSR);
+    settle();
+    writes_before = writes_answered;
+    reads_before = reads_answered;
+    control_before = control_value;
+
+    // offers, then the reset input falls just before edge fall
+    fall = next_cfg_edge(edge_index + 8) + odd_fall;
+    offered = next_cfg_edge(fall + 1) + 2 * offset;
+    trial = $sformatf("write of %03h (order %0d) and read of %03h offered at %0d, core reset from %0d for %0d cycles",
+                      write_address, order, read_address, offered, fall, length);
+    hold_bready = hold[0];
+    hold_rready = hold[1];
+    hold_second = order != 0;
+    released = NEVER;
+    launch_write(write_address, value, 4'hF, order, offered - 2);
+    launch_read(read_address, offered - 2);
+    while (edge_index < fall - 1)
+      @(negedge clk_core);
+    assert_core_reset();
+    repeat (2) @(negedge clk_core);
+    if (!late_second) begin
+      hold_second = 1'b0;
+      released = edge_index;
+    end
+    repeat (length - 2) @(negedge clk_core);
+    release_core_reset();
+
+    // second half and held answers well after the port opens again
+    while (edge_index < core_rise + 20)
+      @(negedge clk_core);
+    if (hold_second) begin
+      hold_second = 1'b0;
+      released = edge_index;
+    end
+    hold_bready = 1'b0;
+    hold_rready = 1'b0;
+    for (int waited = 0; waited < 100 && !(wr_done && rd_done); waited++)
+      @(negedge clk_core);
+    wait_cycles(8);
+    if (writes_answered - writes_before != 1 || !wr_done)
+      fail($sformatf("%s: write answered %0d times", trial, writes_answered - writes_before));
+    if (reads_answered - reads_before != 1 || !rd_done)
+      fail($sformatf("%s: read answered %0d times", trial, reads_answered - reads_before));
+
+    // each half is taken where it is offered, or at the first edge that the port takes after the reset
+    aw_offered = offered;
+    w_offered = offered;
+    if (order == 1)
+      w_offered = next_cfg_edge(released) + 2 > wr_aw_edge + 2 ? next_cfg_edge(released) + 2 : wr_aw_edge + 2;
+    if (order == 2)
+      aw_offered = next_cfg_edge(released) + 2 > wr_w_edge + 2 ? next_cfg_edge(released) + 2 : wr_w_edge + 2;
+    if (wr_aw_done && wr_aw_edge != port_accepts(aw_offered))
+      fail($sformatf("%s: address offered at %0d taken at %0d, expected %0d (port closes at %0d, takes again at %0d)",
+                     trial, aw_offered, wr_aw_edge, port_accepts(aw_offered), port_close_edge(), port_open_edge()));
+    if (wr_w_done && wr_w_edge != port_accepts(w_offered))
+      fail($sformatf("%s: data offered at %0d taken at %0d, expected %0d (port closes at %0d, takes again at %0d)",
+                     trial, w_offered, wr_w_edge, port_accepts(w_offered), port_close_edge(), port_open_edge()));
+    if (rd_accepted && rd_accept_edge != port_accepts(offered))
+      fail($sformatf("%s: read taken at %0d, expected %0d (port closes at %0d, takes again at %0d)", trial,
+                     rd_accept_edge, port_accepts(offered), port_close_edge(), port_open_edge()));
+    if (rd_done && is_core_register(read_address)) begin
+      wanted = trial_value(read_address, rd_accept_edge > core_fall + 2);
+      if (rd_data != wanted)
+        fail($sformatf("%s: read taken at %0d returned %08h, expected %08h", trial, rd_accept_edge, rd_data, wanted));
+    end
+
+    // a clk_core register keeps only a write that completes after the port opens again
+    written = wr_done && (write_address == ADDR_CONTROL || wr_accept_edge > port_close_edge());
+    if (!(wr_done && rd_done))
+      abort_axi();
+    wait_initialization();
+    if (order != 0)
+      axi_write(ADDR_EXPONENT, 3);
+    foreach (registers[i]) begin
+      wanted = trial_value(registers[i], 1'b1);
+      if (registers[i] == write_address && written)
+        wanted = value;
+      if (registers[i] == ADDR_EXPONENT && order != 0)
+        wanted = 3;
+      expect_register(registers[i], wanted, trial);
+    end
+    expect_register(ADDR_CONTROL, write_address == ADDR_CONTROL && written ? value : {28'h0, control_before}, trial);
+    expect_register(ADDR_STATUS, 1, trial);
+    expect_register(ADDR_COUNTERS + 4 * CNT_OPS, 0, trial);
+    if (write_address == ADDR_INJECT && written)
+      write_register(ADDR_INJECT, 0);
+    if (write_address == ADDR_CONTROL && written)
+      write_register(ADDR_CONTROL, {28'h0, control_before});
+  endtask
+
+  // core resets alone across AXI4-Lite accesses, at both clk_cfg phases of the reset's fall
+  task automatic reset_sweep();
+    // an access held through the reset
+    reset_trial(ADDR_INJECT, 32'h1, 0, ADDR_LFSR, 2, 1'b0, 6, 2'b00, 1'b0);
+
+    // a response held when the reset comes
+    reset_trial(ADDR_SELECTOR, 32'h155, 0, ADDR_LFSR, -2, 1'b1, 6, 2'b01, 1'b0);
+    reset_trial(ADDR_SELECTOR, 32'h155, 0, ADDR_LFSR, -2, 1'b1, 6, 2'b10, 1'b0);
+
+    // a write whose address was taken before its data
+    reset_trial(ADDR_SELECTOR, 32'h77, 1, ADDR_EXPONENT, -2, 1'b1, 6, 2'b00, 1'b1);
+
+    // offsets around the edge where the port closes
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -2; offset <= 1; offset++) begin
+        int length;
+        length = 4 + (offset + 2 + phase) % 4;
+        reset_trial(ADDR_SELECTOR, 32'h155, 0, ADDR_LFSR, offset, phase[0], length, 2'(offset + 2), 1'b0);
+        reset_trial(ADDR_SELECTOR, 32'h77, 1, ADDR_EXPONENT, offset, phase[0], length, 2'b00, offset[0]);
+        reset_trial(ADDR_LFSR, 32'hC0DE_0001, 2, ADDR_SELECTOR, offset, phase[0], length, 2'b01, !offset[0]);
+        reset_trial(ADDR_CONTROL, 32'h5, (offset + 2 + phase) % 3, ADDR_STATUS, offset, phase[0], length,
+                    2'(1 - offset), phase[0]);
+      end
+
+    // held through the reset, up to the first edge after it
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 1; offset <= 4; offset++)
+        reset_trial(ADDR_INJECT, 32'h1, 0, ADDR_LFSR, offset, phase[0], 6, 2'b00, 1'b0);
+  endtask
+
+  // core reset alone, across AXI4-Lite accesses and in mid-traffic
   task automatic test_reset_core();
     bit [31:0] data;
     bit [36:0] old_lines [$];
     int        held_request;
     int        held_victim;
     longint    after_reset;
+    reset_sweep();
+
     traffic_sets.delete();
     for (int i = 0; i < 64; i++)
       traffic_sets.push_back(10'(16 * i + (i % 4)));
@@ -2741,19 +2960,23 @@ module llc_tag_tb;
     held_victim_line = vic_current.data[36:0];
     traffic_request_rate = 0;
     traffic_victim_rate = 0;
-    wait_cycles(4);
-    abort_axi();
-    wait_cycles(2);
+
+    // both were taken before the port closed, so both are answered through the reset
+    wait_axi_write();
+    wait_axi_read();
+    while (edge_index <= port_close_edge())
+      @(negedge clk_core);
     launch_write(ADDR_EXPONENT, 11, 4'hF, 0, 0);
     launch_read(ADDR_SELECTOR, 0);
     wait_cycles(6);
-    if (wr_accepted || rd_accepted)
+    if (wr_aw_done || wr_w_done || rd_accepted)
       fail("AXI access accepted while the core domain was in reset");
     release_core_reset();
     wait_axi_write();
     wait_axi_read();
-    if (wr_accept_edge <= core_rise + 1 || rd_accept_edge <= core_rise + 1)
-      fail("AXI access accepted before the core reset ended");
+    if (wr_aw_edge != port_open_edge() || wr_w_edge != port_open_edge() || rd_accept_edge != port_open_edge())
+      fail($sformatf("accesses held through the core reset taken at %0d (address), %0d (data) and %0d (read), not %0d",
+                     wr_aw_edge, wr_w_edge, rd_accept_edge, port_open_edge()));
     if (rd_data != 512)
       fail($sformatf("SELECTOR read %0d after the core reset", rd_data));
     wait_cycles(20);
@@ -2781,7 +3004,8 @@ module llc_tag_tb;
     wait_cycles(300);
 
     // a second core reset with a read and a write accepted and waiting for their answers
-    axi_ready_delay = 100000;
+    hold_bready = 1'b1;
+    hold_rready = 1'b1;
     launch_write(ADDR_LFSR, 32'h0BAD_F00D);
     launch_read(ADDR_SELECTOR);
     while (!(wr_accepted && rd_accepted && wr_active && rd_active))
@@ -2791,17 +3015,21 @@ module llc_tag_tb;
     traffic_request_rate = 0;
     traffic_victim_rate = 0;
     wait_cycles(8);
-    abort_axi();
     release_core_reset();
 
-    // bready and rready stay low past the reset, so that a late answer to a dropped access is seen
+    // bready and rready stay low past the reset, so that both answers must stand through it
     wait_cycles(16);
-    axi_ready_delay = 0;
+    if (!(cfg_bvalid && cfg_rvalid))
+      fail($sformatf("answers held through the core reset were lost: bvalid=%0d rvalid=%0d", cfg_bvalid, cfg_rvalid));
+    hold_bready = 1'b0;
+    hold_rready = 1'b0;
+    wait_axi_write();
+    wait_axi_read();
     wait_initialization();
     settle();
     // an op still offered when the reset came is taken after it and may draw or count, so the model's values
-    expect_register(ADDR_LFSR, model.current_value(ADDR_LFSR), "LFSR after a reset that dropped a write to it");
-    expect_register(ADDR_SELECTOR, model.current_value(ADDR_SELECTOR), "SELECTOR read after a reset that dropped a read");
+    expect_register(ADDR_LFSR, model.current_value(ADDR_LFSR), "LFSR after a reset that followed a write to it");
+    expect_register(ADDR_SELECTOR, model.current_value(ADDR_SELECTOR), "SELECTOR after a reset with a read held");
     traffic_start(100, 40);
     wait_cycles(200);
     settle();
@@ -3342,6 +3570,9 @@ module llc_tag_tb;
                      responses_taken, ops_dropped));
     if (commands_expected.size() != 0 || commands_seen.size() != 0)
       fail("commands left unmatched");
+    if (writes_accepted + reads_accepted != writes_answered + reads_answered + accesses_dropped)
+      fail($sformatf("AXI: %0d writes and %0d reads accepted, %0d and %0d answered, %0d dropped by reset",
+                     writes_accepted, reads_accepted, writes_answered, reads_answered, accesses_dropped));
     $display("FIGURE cycles %0d", edge_index - start_edge);
     $display("FIGURE ops %0d", responses_taken);
     $display("FIGURE commands %0d", commands_taken);
