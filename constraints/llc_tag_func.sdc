@@ -23,6 +23,10 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM macros have only a typical view, so they carry twice the derate of the cells.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+# A delay derate leaves timing checks alone, so the macros' setup and hold checks get the same band. The early
+# factor scales a hold check, so it is above 1 to make hold pessimistic.
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # Functional operation holds scan off.
 set_case_analysis 0 [get_ports scan_en]

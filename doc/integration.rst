@@ -131,8 +131,9 @@ fillers, decaps and tap cells, which have no timing view and need empty
 modules in a timing run.
 
 The macros have only a typical timing view, which is used at every corner
-with a 10% derate. Timing through a macro in the Liberty model, and every
-power figure, rests on it and is an estimate.
+with a 10% derate on its delays and on its setup and hold checks. Timing
+through a macro in the Liberty model, and every power figure, rests on it and
+is an estimate.
 
 Clocks
 ------

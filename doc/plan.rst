@@ -830,7 +830,8 @@ flip-flop clock to output              100 ps, 105 ps derated (``DFFHQNx1``)
 flip-flop setup                        25 ps
 macro clock to output                  218 ps, 240 ps with the 10% derate for a
                                        typical-only view (estimate)
-macro setup                            50 ps, about 55 ps derated (estimate)
+macro setup                            50 ps, 55 ps with the 10% check derate
+                                       (estimate)
 clock allowance                        30 ps for skew and derate on the
                                        unshared part of the tree
 =====================================  ========================================
@@ -955,19 +956,20 @@ cells.
 Hold at the macro pins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The fakeram view gives a hold time of 50 ps on every input pin (an estimate).
-With 8 ps of hold uncertainty and a 10 ps allowance for the skew between a
-macro's clock pin and the registers that launch into it, a path to a macro
-pin needs at least 68 ps at FF. The allowance holds with the macro clocks
+The fakeram view gives a hold time of 50 ps on every input pin (an estimate),
+and the constraints scale it by 1.10 to 55 ps. With 8 ps of hold uncertainty
+and a 10 ps allowance for the skew between a macro's clock pin and the
+registers that launch into it, a path to a macro pin needs at least 73 ps at
+FF. The allowance holds with the macro clocks
 gated only because each macro's arrival is kept on release 1.1's (section
 Clock trees). The shortest path, a capture or merge register straight to a
 write data pin, has about 42 ps of clock to output at FF, 40 ps with the 5%
-early derate, and a few ps of wire. It is short by up to 28 ps.
+early derate, and a few ps of wire. It is short by up to 33 ps.
 
 A hold buffer (``HB1xp67_ASAP7_75t_R``) driving a 5 fF macro pin adds about
-35 ps at FF, 33 ps with the early derate, so one buffer in front of each short
-pin closes it, and a second one covers a larger skew. The macros have about
-2,500 input pins:
+35 ps at FF, 33 ps with the early derate, so one buffer in front of each
+short pin just closes it, and a second one covers a larger skew. The macros
+have about 2,500 input pins:
 
 ::
 
@@ -977,9 +979,7 @@ pin closes it, and a second one covers a larger skew. The macros have about
 
 Two buffers on every pin, 5,000 buffers of 0.058 um2, take about 290 um2.
 They are budgeted beside the pins, in the channels (about 36 um2 each) and next
-to the replacement macros. If the 10% typical-view derate is also applied to
-the hold check, the need grows by 5 ps to 33 ps, which one buffer just meets
-and two meet with room.
+to the replacement macros.
 
 Hold repair in the flow uses the kit's hold buffers (``HB1xp67`` to
 ``HB4xp67``), which are kept out of every other repair because they are weak.
