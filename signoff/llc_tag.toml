@@ -34,13 +34,13 @@ reason = "responses are OKAY or SLVERR only, whose low bit is 0"
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_sync_core.stage1"]
-reason = "asynchronous assert, synchronous release on clk_core"
+reason = "assert and release are synchronous, through two flops on clk_core, and the input is held for at least four cycles with the clock running"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_reset_sync_cfg.stage1"]
-reason = "asynchronous assert, synchronous release on clk_cfg"
+reason = "assert and release are synchronous, through two flops on clk_cfg, and the input is held for at least four cycles with the clock running"
 
 [[inserted]]
 hold = { scan_en = 0 }
