@@ -439,3 +439,43 @@ run, with the initialization sweep in which every macro is clocked (about
 clock duty is estimated from the workload's activity before the long runs.
 The write data and the write-slot address are launched by U-stage
 registers, not by T.
+
+Review of the release 1.4 change
+--------------------------------
+
+The change of release 1.4 (the AXI4-Lite port answers every access that it
+has accepted through a core reset alone, the macros' setup and hold checks
+take the 10% derate of their typical view, and the reset waivers give the
+synchronizer's real behaviour) was given with the requirements, the plan and
+the interface specification to one reviewer, who worked the reset cases edge
+by edge and in a short simulation of ``llc_cfg`` and ``llc_counters``.
+
+====  ====================================================  ========  ====================================================  ========================
+#     finding                                               severity  fix or reason for none                                covered by
+====  ====================================================  ========  ====================================================  ========================
+V1    The readies follow the core reset at the next         medium    No change to the design. The port sees the core       ``+test=reset_core``,
+      ``clk_cfg`` edge, so a write to ``SELECTOR``                    reset through one ``clk_cfg`` register by design,     offsets at the closing
+      accepted at the ``clk_cfg`` edge after the internal             and such a write is answered as the specification     edge
+      core reset rises is answered ``OKAY`` and lost.                 states. Interface of llc_tag, section Resets, now
+                                                                      gives the readies' edge in its table and the lost
+                                                                      write in its text.
+V2    ``ID`` still reads 0x4C54_0102, so software cannot    medium    Not changed in this layout. Interface of llc_tag,     ``+test=axi`` (``ID``)
+      tell release 1.4 from 1.3, and section Earlier                  section Earlier releases, says that the register
+      releases said that only a taken address was lost,               does not tell them apart, and names both halves.
+      where a taken data half was lost too.
+V3    The 5 ps check derate comes off the U class into the  medium    The layout of release 1.4 is made with the derated    run r30,
+      macros and off hold at the macro inputs, which had              checks, and both classes are reported per bank.       ``make macro-clock``
+      +10.3 and +5.1 ps in release 1.3, and no timing run
+      covered it.
+V4    "A write that would act while the core reset is high  low       Wording: the write is lost when it would act after    not covered by a test
+      is lost" is ambiguous at the edge where the reset               the edge at which the internal reset rises, up to
+      rises, and an asynchronous input can take a third               the edge at which it falls, and the synchronizer's
+      edge through the synchronizer.                                  third edge is named.
+====  ====================================================  ========  ====================================================  ========================
+
+Checked and found sound: responses held through a core reset and taken once,
+reopening at both ``clk_cfg`` phases, split writes completing after the
+reset, a ``CONTROL`` write at the closing edge kept, a configuration reset
+alone and overlapping resets, the write to the core applied exactly once,
+``STATUS[0]`` at both ends of initialization, and the check derates in both
+modes.

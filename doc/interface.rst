@@ -9,9 +9,10 @@ one data-array command. The tag data itself never leaves the block. This
 document gives everything that is visible at the ports and in the registers.
 The pipeline, floorplan and clocking are in the plan.
 
-The rules given here are those of release 1.3, which behaves at the ports
-and registers exactly as release 1.2 does. Releases 1.0 and 1.1 differ in
-``ID`` and in the bypass of dirty victims (section Earlier releases).
+The rules given here are those of release 1.4. Releases 1.0 to 1.3 differ
+at the AXI4-Lite port through a core reset alone, and releases 1.0 and 1.1
+also in ``ID`` and in the bypass of dirty victims (section Earlier
+releases).
 
 Ports
 -----
@@ -467,7 +468,8 @@ domain by two flip-flops, which assert and release the internal reset on
 clock edges. A reset must be held low for at least four cycles of its own
 clock with the clock running. The internal reset of a domain is high from the
 second rising edge of its clock after the input falls until the second
-rising edge after it rises. While it is high:
+rising edge after it rises (the third, where the input changes inside the
+first flop's setup window). While it is high:
 
 ======================  ===========================================  ==========================================
 port                    core reset (``rst_core_n``) alone            configuration reset (``rst_cfg_n``) alone
@@ -476,7 +478,7 @@ port                    core reset (``rst_core_n``) alone            configurati
 ``vic_ready``           low, and low through initialization          unaffected
 ``rsp_valid``           low; queued responses are dropped            unaffected
 ``dac_valid``           low; queued commands are dropped             unaffected
-AXI4-Lite readies       low                                          low
+AXI4-Lite readies       low from the next ``clk_cfg`` edge           low
 ``cfg_bvalid``,         held until taken; each accepted access is    low; an access in progress is dropped
 ``cfg_rvalid``          answered once
 ======================  ===========================================  ==========================================
@@ -497,8 +499,9 @@ before the port closes for a core reset gets exactly one response, which is
 held until it is taken. A read returns the value that it read when it was
 accepted. A write whose address or data was taken before the port closed
 completes when the other half is taken after the port opens again, and it is
-then answered. A write to a ``clk_core`` register that would act at an edge
-where the internal core reset is high is lost, and it is still answered. A
+then answered. A write to a ``clk_core`` register that would act after the
+edge at which the internal core reset rises, up to the edge at which it
+falls, is lost, and it is still answered ``OKAY``. A
 ``CONTROL`` write accepted at the ``clk_cfg`` edge where the port closes for
 a core reset is kept.
 
@@ -593,17 +596,19 @@ Release 1.3 differs from release 1.2 only inside the block, where the clock
 of every SRAM macro is gated, so nothing at the ports or in the registers
 tells the two apart. Releases 1.0 to 1.3 differ from this specification at the
 AXI4-Lite port through a core reset alone. There an access that the port had
-accepted lost its response, or a write its address, when the port closed,
-and the readies rose one ``clk_cfg`` edge later than section Resets gives.
-Releases 1.0 and 1.1 share one RTL and differ from this specification also in
-``ID`` and in the bypass of a dirty victim.
+accepted lost its response, or a write the half that had been taken, when
+the port closed, and the readies rose one ``clk_cfg`` edge later than section
+Resets gives. Release 1.4 keeps the ``ID`` of releases 1.2 and 1.3, so
+software cannot tell it from them by the register. Releases 1.0 and 1.1 share
+one RTL and differ from this specification also in ``ID`` and in the bypass
+of a dirty victim.
 
-=========  ===============  ====================================================
-release    ``ID``           dirty victim that misses with the bypass drawn
-=========  ===============  ====================================================
-1.0, 1.1   0x4C54_0100      bypassed
-1.2, 1.3   0x4C54_0102      inserted
-=========  ===============  ====================================================
+==========  ===============  ====================================================
+release     ``ID``           dirty victim that misses with the bypass drawn
+==========  ===============  ====================================================
+1.0, 1.1    0x4C54_0100      bypassed
+1.2 to 1.4  0x4C54_0102      inserted
+==========  ===============  ====================================================
 
 In releases 1.0 and 1.1 a dirty victim that misses in a follower set with no
 invalid way is bypassed by the same draw as a clean one, and arms the

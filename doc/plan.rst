@@ -16,7 +16,10 @@ request is at the port six cycles after the request, for every bank.
 
 The function is that of release 1.2, in which a dirty L2 victim is never
 bypassed. Release 1.3 builds it from its RTL and gates the clock of every
-macro to save power (section Release 1.3).
+macro to save power (section Release 1.3). Release 1.4 answers every
+AXI4-Lite access that the port has accepted through a core reset alone
+(section Resets) and derates the macros' setup and hold checks (section
+Stage budgets).
 
 Ports, bit maps, registers and ordering rules are specified in Interface of
 llc_tag. This plan gives the implementation that follows from it. Where the two
