@@ -7,7 +7,7 @@ the clock tree (ideal clocks) up to r03 and with the built tree from r04 on.
 Hold is the worst over the slow and fast corners. Area is standard-cell area
 without macros. ``runs/signoff.csv`` holds the main figures of the signing run of the
 present release, as ``make record`` (``signoff run --record``) writes them,
-from run r29. ``make signoff`` compares its run with them.
+from run r30. ``make signoff`` compares its run with them.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +316,16 @@ from run r29. ``make signoff`` compares its run with them.
      - 0 (router); DRC and LVS pass
      - 9,787 final
      - `r29_release_1_3_signoff`_
+   * - r30 sign-off of release 1.4
+     - a8ee10a
+     - GDS from an empty build folder; ``make record``, ``make signoff`` and --release, SIGNOFF PASS
+     - +1.0 (sign-off, extracted)
+     - 0 (sign-off)
+     - +12.7 at SS, +5.2 at FF (sign-off, extracted)
+     - none (no congestion report)
+     - 0 (router); DRC and LVS pass
+     - 9,635 final
+     - `r30_release_1_4_signoff`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -345,3 +355,4 @@ from run r29. ``make signoff`` compares its run with them.
 .. _r27_release_1_3_clock_stage: r27_release_1_3_clock_stage.rst
 .. _r28_release_1_3_first_routed: r28_release_1_3_first_routed.rst
 .. _r29_release_1_3_signoff: r29_release_1_3_signoff.rst
+.. _r30_release_1_4_signoff: r30_release_1_4_signoff.rst

@@ -9,17 +9,18 @@ dueling and a bypass predictor, and answers every op with one response and at
 most one data-array command. It carries 90 groups of spare cells for logic
 fixes made in the metal layers alone. The specification is in `doc/`.
 
-Release 1.3 is an all-layer revision. Its RTL carries release 1.2's function
-(a dirty L2 victim is never bypassed, and `ID` reads 0x4C54_0102), and every
-SRAM macro has a clock gate of its own that opens only in its bank's read
-slot, its write slot and the initialization sweep. The macros' clock pins
-drew 43.2 mW of release 1.1's 116.9 mW at the workload; release 1.3 draws
-91.1 mW. Ports, pin order, outline, keep-out and budgets are those of
-releases 1.1 and 1.2.
+Release 1.4 is an all-layer revision of release 1.3. Its AXI4-Lite port
+answers every access that it has accepted through a core reset alone, and
+its readies reopen at the `clk_cfg` edge that the specification gives
+(Interface of llc_tag, section Resets). The constraints now derate the SRAM
+macros' setup and hold checks by the same 10% as their delays, and the block
+was laid out again from an empty build folder. Everything else at the ports
+and in the registers, the pin order, outline, keep-out, budgets and the macro
+clock gating are as in release 1.3, and `ID` still reads 0x4C54_0102.
 
 ![routed layout](doc/images/llc_tag_routed.png)
 
-Routed layout of release 1.3 (run r29), M4 to M7 only: tag macros in two rows
+Routed layout of release 1.4 (run r30), M4 to M7 only: tag macros in two rows
 at the south and north edges with their pin channels between pairs,
 replacement macros in the band between the rows, the keep-out at the
 northeast corner, the spare groups as white boxes and the 20 macro clock
@@ -27,55 +28,55 @@ gates in red, each beside its macro's clock pin.
 
 ## Targets
 
-Release 1.3's figures are those of run r29 (`runs/r29_release_1_3_signoff.rst`):
-the flow from an empty build folder (runs r27 and r29), the final stage and
-GDS at commit d426cde, `make record` (`signoff run --record`), the own checks
-of `make signoff` and `signoff run --release`, with `signoff` 1.6d. Release
-1.2's are those of runs r23 and r25, as its README gave them. Rows that name
-another run say so.
+Release 1.4's figures are those of run r30 (`runs/r30_release_1_4_signoff.rst`):
+the flow from an empty build folder at commit a8ee10a (`make groute`, then
+`make gds`), `make record`, `make signoff` and `signoff run --release`, with
+`signoff` 1.6d. Release 1.3's are those of run r29, as its README gave them.
 
-| target | required | release 1.2 | release 1.3 | run of 1.3 |
+| target | required | release 1.3 | release 1.4 | run of 1.4 |
 |---|---|---|---|---|
-| power at the workload, SS | at most 99 mW (goal of release 1.3) | 116.9 mW | 91.1 mW | r29 sign-off run, power and goals |
-| macro clock duty at the workload, tag and replacement macros | | 1 and 1 (ungated) | 0.392 to 0.443 and 0.478 to 0.542 by bank | `make macro-duty`, equal to the power check's activity |
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | 1.000 | r29 sign-off run, bench `+test=workload` |
-| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | 1.000 | r29 `make rate-depth16` |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | 6 | r29 sign-off run, bench `+test=latency` |
-| dirty victim never bypassed, `ID` | no `BYPASS`, 0x4C54_0102 | as required | as required | r29 sign-off run, bench `+test=bypass` and `+test=axi` |
-| bench runs on the RTL | all pass | 16 of 16 items | 16 of 16 items | r29 sign-off run, bench |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items | 24 of 24 items | r29 sign-off run, gatesim |
-| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6, rtl 6 of 6 | equiv 6 of 6, rtl 6 of 6 | r29 sign-off run |
-| coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100% (509 lines, 234 branches) | r29 sign-off run |
-| mutants caught, all and control | at least 85% and 70% | 29 of 30 and 19 of 20 | 29 of 30 and 18 of 20 (one more proved equivalent) | r29 sign-off run |
-| no unknown control output after reset | none | none over 608 cycles | none over 608 cycles, RTL and final netlist | r29 `make four-state`, `make four-state-netlist` |
-| scan shift through all 16 chains | every chain | 16 of 16 over 843 cycles | 16 of 16 chains over 843 cycles | r29 final netlist |
-| starting utilization | 53% | 53.01% | 52.97% | `check_floorplan` (CI, r29) |
-| aspect (height over width) | 1.25 | 1.2497 | 1.2497 | `check_floorplan` (CI, r29) |
-| pin order and sides | as documented | 399 pins | 399 pins on their edges and in order | `make check-pins` (CI) |
-| SLVT share of cells | at most 35% | 10.0% | 9.9% of 59,399 cells | r29 `make vt-share-routed` |
-| cells | about 48,000 | 49,319 synthesized; 59,970 placed | 49,183 synthesized; 59,399 placed, 1,260 of them spares | r29 |
-| spare cells | about 2% of the placed cells, in groups | 90 groups of 14 | 90 groups of 14, 1,260 cells, 2.12% | r29 `make check-spares` |
-| setup at SS with OCV | met | +2.0 ps | +0.2 ps (the arbiter's select, `req_hold_q[11]` into `a_set_q[7]`) | r29 sign-off run, slack |
-| hold at SS, TT and FF | met | +12.9, +12.8, +5.2 ps | +7.4, +10.8, +5.0 ps | r29 sign-off run, slack |
-| slew | within limits | worst 308.0 ps at SS against 320 ps | worst 315.3 ps at SS against 320 ps | r29 sign-off run, electrical |
-| clock-pin slew at TT | at most 60 ps | 47.8 ps | 58.9 ps (a request-queue entry's register) | r29 sign-off run, clocks |
-| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps; release 1.3 no worse than 61.1 ps at SS | `clk_core` 61.1 ps at SS, 44.8 at TT, 35.5 at FF; `clk_cfg` 5.7 ps | `clk_core` 59.4 ps at SS, 43.6 at TT, 37.8 at FF; `clk_cfg` 4.0 ps | r29 sign-off run, clocks |
-| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 426 ps, `clk_cfg` 442 ps | `clk_core` 445 ps, `clk_cfg` 465 ps | r29 sign-off run, clocks |
-| gated macro clocks against their reference leaf, SS | within a few ps | not gated | 18 of 20 within 5 ps, the others +7.2 and +10.1 ps | r29 clock stage |
-| clock-gating checks of the macro gates | met | not gated | setup +300.0 ps at SS, hold +105.2 ps at FF | r29 `make macro-clock` on the sign-off parasitics |
-| U class into the macros' `wd_in`, `we_in`, `ce_in` at SS; hold at the macro inputs at FF | met | +4.0 ps (1.1); +5.2 ps | +10.3 ps; +5.1 ps (bank 2) | r29 `make macro-clock` on the sign-off parasitics |
-| bypass permission to each bank's macro pins, SS | met | 1.1: +89.9 to +165.5 ps; 1.2: +11.8 to +83.0 ps | bank 0 +74.2, bank 1 +51.8, bank 2 +31.1, bank 3 +47.8 ps; hold at FF +131.1 ps or more | r29 `make permission-paths` |
-| farthest-bank paths (T, O, U loop) | met | bank 2: T +532.6, O +450.5, U loop +199.0 ps (1.1) | bank 2: T +509.1, O +313.8, U loop +206.6 ps at SS; the U loop of banks 0, 1 and 3 +249.5, +152.8 and +304.5 ps | r29 `make farthest-bank` |
-| static IR drop per rail | at most 3% | 0.96% on VDD | 0.71% on VDD, 0.69% on VSS | r29 sign-off run, ir |
-| signals M1 to M7, power M8 and M9 | held | held | held | `check_floorplan`, r29 sign-off routing check |
-| detailed route | clean | 0 violations | 0 violations after 4 iterations (55 min on 14 threads) | r29 router |
-| DRC | clean | pass, 134 of the die's 667 windows | pass: the kit's deck on 134 of the die's 667 windows, no marker outside the rules that stock blocks also break | r29 sign-off run, drc |
-| LVS | clean | pass | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck, so no device is extracted) | r29 sign-off run, lvs |
+| AXI4-Lite access across a core reset alone | one response for each accepted access, valids held, readies reopen at the stated edge | responses and split writes lost, readies one `clk_cfg` edge late | as required, 44 trials and the mid-traffic resets | r30 sign-off run, bench `+test=reset_core` |
+| power at the workload, SS | at most 99 mW (goal since release 1.3) | 91.1 mW | 91.2 mW | r30 sign-off run, power and goals |
+| macro clock duty at the workload, tag and replacement macros | | 0.392 to 0.443 and 0.478 to 0.542 by bank | the same | `make macro-duty`, equal to the power check's activity |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | 1.000 | r30 sign-off run, bench `+test=workload` |
+| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | 1.000 | r30 `make rate-depth16` |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | 6 | r30 sign-off run, bench `+test=latency` |
+| dirty victim never bypassed, `ID` | no `BYPASS`, 0x4C54_0102 | as required | as required | r30 sign-off run, bench `+test=bypass` and `+test=axi` |
+| bench runs on the RTL | all pass | 16 of 16 items | 16 of 16 items | r30 sign-off run, bench |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | 24 of 24 items | r30 sign-off run, gatesim |
+| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6, rtl 6 of 6 | equiv 6 of 6, rtl 6 of 6 | r30 sign-off run |
+| coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100% (509 lines, 234 branches) | r30 sign-off run |
+| mutants caught, all and control | at least 85% and 70% | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 (one more proved equivalent) | r30 sign-off run |
+| no unknown control output after reset | none | none over 608 cycles | none over 608 cycles, RTL and final netlist | r30 `make four-state`, `make four-state-netlist` |
+| scan shift through all 16 chains | every chain | 16 of 16 over 843 cycles | 16 of 16 chains over 843 cycles | r30 final netlist |
+| starting utilization | 53% | 52.97% | 52.94% | `check_floorplan` (CI, r30) |
+| aspect (height over width) | 1.25 | 1.2497 | 1.2497 | `check_floorplan` (CI, r30) |
+| pin order and sides | as documented | 399 pins | 399 pins on their edges and in order | `make check-pins` (CI), r30 |
+| SLVT share of cells | at most 35% | 9.9% | 10.7% of 57,653 cells | r30 `make vt-share-routed` |
+| cells | about 48,000 | 49,183 synthesized; 59,399 placed | 48,517 synthesized; 57,653 placed, 1,246 of them spares | r30 |
+| spare cells | about 2% of the placed cells, in groups | 90 groups of 14, 1,260 cells | 89 groups of 14, 1,246 cells, 2.16% | r30 `make check-spares` |
+| setup at SS with OCV | met | +0.2 ps | +1.0 ps (`req_valid` into a request-queue entry's clock gate enable) | r30 sign-off run, slack |
+| hold at SS, TT and FF | met | +7.4, +10.8, +5.0 ps | +12.7, +11.2, +5.2 ps (FF: bank 0's replacement macro `wd_in[1]`) | r30 sign-off run, slack |
+| slew | within limits | worst 315.3 ps at SS against 320 ps | worst 306.6 ps at SS against 320 ps | r30 sign-off run, electrical |
+| clock-pin slew at TT | at most 60 ps | 58.9 ps | 46.7 ps (a request-queue entry's register) | r30 sign-off run, clocks |
+| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 59.4 ps at SS, 43.6 at TT, 37.8 at FF; `clk_cfg` 4.0 ps | `clk_core` 50.8 ps at SS, 36.7 at TT, 28.9 at FF; `clk_cfg` 19.3 ps at SS | r30 sign-off run, clocks |
+| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 445 ps, `clk_cfg` 465 ps | `clk_core` 445 ps, `clk_cfg` 445 ps | r30 sign-off run, clocks |
+| gated macro clocks against their reference leaf, SS | within a few ps | 18 of 20 within 5 ps, the others +7.2 and +10.1 ps | 15 of 20 within 5 ps, the others -7.8 to +9.3 ps | r30 clock stage |
+| clock-gating checks of the macro gates | met | setup +300.0 ps at SS, hold +105.2 ps at FF | setup +204.3 ps at SS, hold +114.2 ps at FF | r30 `make macro-clock` on the sign-off parasitics |
+| U class into the macros' `wd_in`, `we_in`, `ce_in` at SS; hold at the macro inputs at FF, with the macros' checks derated by 10% | met | +10.3 ps; +5.1 ps, checks not derated | +13.3 ps (bank 2); +5.2 ps (bank 0), checks derated | r30 `make macro-clock` on the sign-off parasitics |
+| bypass permission to each bank's macro pins, SS | met | +31.1 to +74.2 ps | bank 0 +47.4, bank 1 +103.4, bank 2 +97.2, bank 3 +60.6 ps; hold at FF +97.1 ps or more | r30 `make permission-paths` |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +509.1, O +313.8, U loop +206.6 ps | bank 2: T +595.7, O +450.9, U loop +76.5 ps at SS; the U loop of banks 0, 1 and 3 +232.9, +249.3 and +277.5 ps | r30 `make farthest-bank` |
+| static IR drop per rail | at most 3% | 0.71% on VDD, 0.69% on VSS | 0.71% on VDD, 0.69% on VSS | r30 sign-off run, ir |
+| signals M1 to M7, power M8 and M9 | held | held | held | `check_floorplan`, r30 sign-off routing check |
+| detailed route | clean | 0 violations after 4 iterations | 0 violations after 8 iterations (108 min on 14 threads) | r30 router |
+| DRC | clean | pass | pass: the kit's deck, no marker outside the rules that stock blocks also break | r30 sign-off run, drc |
+| LVS | clean | pass | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck, so no device is extracted) | r30 sign-off run, lvs |
+| hand-off views agree with the block | Liberty within 3 ps of the block at 22 ports | pass | **missed**: TT model of `rsp_valid` 3.2 and 3.4 ps early; LEF, SDC and the SS and FF models pass | r30 `make handoff-check` |
 
 Power figures rest on the kit's abstract SRAM views and the specification's
 assumed SRAM figures (3 mW per 256x128 and 2 mW per 256x64 macro), so they
-are estimates. The power by group, before and after, is in run r29's record
-and in Integration notes, section Power.
+are estimates. The power by group is in run r30's record and in
+Integration notes, section Power.
 
 ## Releases
 
@@ -85,6 +86,7 @@ and in Integration notes, section Power.
 | 1.1 | bc68f9d | r22 (empty build folder to routing, commit 4e5bce1) and r23 (final stage and sign-off at bc68f9d) | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 15 of 15 own checks |
 | 1.2 | 1703764 | r25 (ECO on r23's database, ECO sign-off, release 1.1 compared with its record) | ECO SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed (record compared); release 1.1 compared with its record SIGNOFF PASS, 29 passed, and its `--release` SIGNOFF PASS, 29 passed; 21 of 21 own checks |
 | 1.3 | d426cde | r27 (empty build folder to placement) and r29 (clock stage to GDS, `make record`, own checks, `--release`) | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed (record 37 of 37); 19 of 19 own checks |
+| 1.4 | a8ee10a | r30 (empty build folder to GDS, `make record`, `make signoff`, `--release`) | SIGNOFF PASS, 29 passed (record 37 of 37); `--release` SIGNOFF PASS, 29 passed; 18 of 19 own checks, `handoff-check` fails (Status); not signed off |
 
 Each release is rebuilt from its commit alone: `git clone` this repository,
 `git checkout` the commit of the flow, and run `make signoff` from the
@@ -93,58 +95,76 @@ counts (8, and 14 for detailed routing and the final stage), at which runs
 repeat exactly: run r26 rebuilt release 1.1's clock stage and gave run r22's
 figures, and run r29's clock stage gave the trial's macro arrivals to the
 tenth of a ps. The commits after a release's flow commit up to its record
-change documents and records only.
+change documents and records only. Release 1.4's flow commit a8ee10a
+carries its RTL (05114ef) and constraints, and the commit after it changes
+only the reset waivers' reasons, which no stage reads.
 
 The sign-off command compares the locked files with the lock kept beside the
-checkout, which now holds release 1.3's bench and reference model (release
-1.2's function) and a `tb/pending`. The sources at bc68f9d and 1703764 carry
-release 1.1's bench at those paths, so a rebuild of release 1.1 or 1.2
-beside the present lock fails `lock` on those files. Every other check is as
-runs r23 and r25 signed it. Release 1.2's ECO stage, patches, base-layer
-digest and configuration are at 1703764 and were removed from main, which
-builds release 1.3 alone (Integration notes, section Rebuilding releases 1.1
+checkout, which now holds only the limits and an empty `tb/pending`. A
+rebuild of release 1.1, 1.2 or 1.3 beside it fails `lock` on that file alone,
+because their `tb/pending` holds the row `*` (deduced from the lock's
+contents, not run). Release 1.2's ECO stage,
+patches, base-layer digest and configuration, the only metal change the
+project has made, run at 1703764 and were removed from main, which builds the
+present release alone (Integration notes, section Rebuilding releases 1.1
 and 1.2).
 
 Release 1.3 differs from 1.2 in the RTL (release 1.2's function, a clock
 gate on each macro), the clock stage (macro gates placed at their pins, fed
 two levels above their bank's leaves and balanced to them, with a flavour
 trim), the final stage's port-skew repair, and the own checks and reports
-that come with them.
+that come with them. Release 1.4 differs from 1.3 in `llc_cfg` (the core
+reset gates only the AXI4-Lite readies), in the testbench's core-reset run,
+in the macros' derated checks and in the layout, which was made again.
 
 ## Status
 
-Release 1.3 is signed off by run r29 (Releases, above), with the power goal
-met at 91.1 mW. Nothing is open: `tb/pending`, the project's one list of
-open items, holds only its locked row `*`, which admits any bench item, and
-`signoff/pending` does not exist.
+Release 1.4 is laid out and passes the sign-off command, but it is not
+signed off, because one own check of `make signoff` fails. `make signoff`
+ran as one command on the build folder that `make groute` and `make gds`
+had filled from empty (run r30): its `signoff run` gave SIGNOFF PASS with 29
+passed and the record compared (37 of 37), and 18 of its 19 own checks
+passed. `signoff run --release` on the same database gave SIGNOFF PASS,
+29 passed.
 
-Run r29 made the steps of `make signoff` one by one in the build folder of
-runs r27 and r29, whose content stamps keep every stage up to the GDS:
-`make record` (SIGNOFF PASS, 28 passed, its figures in `runs/signoff.csv`),
-`make signoff-own` (19 of 19 own checks passed) and `signoff run --release`
-(SIGNOFF PASS, 29 passed, record 37 of 37). `make signoff` as one command,
-from a clean checkout at this commit, was not run. Its stages up to
-placement ran in run r27 and from the clock stage on in a second build folder
-(run r29's record says how it was moved back).
+Open:
+
+- `make handoff-check` fails. The TT Liberty view gives `rsp_valid`'s
+  clock-to-output 3.2 ps (rise) and 3.4 ps (fall) earlier than the block,
+  against the 3 ps that the check allows, and 2.7 and 3.0 ps at SS. The port
+  net is driven by a placement repair buffer 106 um from the pin
+  (`place8311`, there from placement on), so the net holds 11.5 fF of wire,
+  which the model carries as pin capacitance and interpolates. The fix is an
+  output buffer at the pin, kept through the repairs, which needs a new
+  placement or an ECO with a reroute of the net. It was not made in this
+  session. The pending lists are locked and admit no such row, so the miss
+  stands here, in Integration notes, section Views, and in run r30's record.
 
 Known weaknesses, none of which fails a check:
 
-- Setup at SS is +0.2 ps (the arbiter's select), clock-pin slew at TT 58.9 ps
-  against 60 ps and port skew of `clk_core` 59.4 ps against 62.5 ps, so the
-  layout has little room for a later change.
-- The macros land on their reference leaf, the leaf each macro hung on in
-  releases 1.1 and 1.2, within 5 ps for 18 of 20 at SS. Against release
-  1.1's own tree, which stood on another placement, they differ by -33.1 to
-  +30.3 ps at SS and -27.1 to +18.3 ps at FF, macro by macro. The tree is
-  balanced at SS, and port skew is met at SS, TT and FF.
+- Setup at SS is +1.0 ps and hold at FF +5.2 ps, so the layout has little
+  room for a later change. The U loop of the farthest bank fell from +206.6
+  to +76.5 ps in this layout, and it was not analyzed why.
+- The macros land on their reference leaf within 5 ps for 15 of 20 at SS
+  (the others -7.8 to +9.3 ps). The tree is balanced at SS, and port skew is
+  met at SS, TT and FF.
 - The request queue's entries come out late behind their gates, because the
   tree builder puts its own delay buffers ahead of the gates. The final
-  stage pulls them in by flavour swaps (17 in run r29) rather than the clock
-  stage building them right.
-- Three mutants survive, each adding a macro write that stores what the row
-  already holds (run r29). The bench is locked, so no test was added.
-- Global route leaves 25 tracks of overflow in 12 gcells at one spot among
-  the request queue's entry clocks, which detailed routing clears.
+  stage pulls them in by flavour swaps (2 in run r30).
+- Three mutants survive (4, 95 and 102), each adding or dropping a macro
+  write that stores what the row already holds. They were not proved
+  equivalent, and no test can tell them apart at the ports by that
+  reasoning, so none was added.
+- Detailed routing took 108 minutes and eight iterations, twice release 1.3's
+  time, and the slow second iteration (2,629 to 1,657 violations) was not
+  analyzed.
+- `ID` still reads 0x4C54_0102, so software cannot tell release 1.4 from 1.3
+  (Design review, finding V2).
+- The core-reset sweep runs with the core idle, so reads at the closing edge
+  under traffic are not predicted, and counters are not read across a core
+  reset. The bench checks the readies through a configuration reset only up
+  to two edges after its release, where the exact accepting edge is checked
+  separately.
 - Earlier weaknesses stand: the bench does not check data while valid is
   low, nor `scan_out`; the spare flip-flops are in no scan chain; the
   backpressure run's floor of dirty victims rests on random traffic.
@@ -156,7 +176,9 @@ a die of 224.910 x 280.530 um (Plan of llc_tag, section Outline), with
 `REQ_QUEUE_DEPTH` at 32. Release 1.3's RTL changed at commit d23f898, for
 release 1.2's function and for power: release 1.1's sign-off power report
 gave 43.2 mW of 116.9 mW to the macros' clock pins, which the kit's view
-charges on every edge (run r29's record). A later change to the RTL needs a
+charges on every edge (run r29's record). It changed again at commit
+05114ef for the AXI4-Lite port through a core reset, on the fault that the
+port dropped accepted accesses. A later change to the RTL needs a
 reason from a report, a review or a failing test, given in its commit and in
 `runs/`.
 
