@@ -192,8 +192,9 @@ the flow through global placement with scan stitching and its own checks
 unconnected supplies), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, the pin order check against the interface
 specification, `make vt-share` and `make four-state`, each own check also on
-a case that must fail. `.ci/run` installs what it needs and calls it. Open
-items stand in `tb/pending`.
+a case that must fail. `.ci/run` installs what it needs and calls it.
+`tb/pending` is locked empty, so the one open miss, which only `make signoff`
+runs, is given under Status.
 
 `make signoff` builds the flow to GDS from whatever `build/` lacks, runs
 `signoff run` whole, comparing it with `runs/signoff.csv`, and then the own
