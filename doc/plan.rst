@@ -642,6 +642,16 @@ east    141   M4, M6            below the keep-out, M6 only beside the macros
 
 The macros block M1 to M4 only, so port wires cross the macro rows on M5 to M7.
 
+Every output port is driven by a buffer on the row site nearest its pin, and
+the port's net is held against later repair, so that the net carries only a
+few um of wire. The Liberty models hold a port net's wire as capacitance at
+the pin and interpolate the driver's delay over it in their load tables, so
+a driver far from its pin moves the model's clock-to-output away from the
+block's.
+A pin over a tag macro is up to about 10 um from the nearest row, because
+the macro and its halo cover the edge there. The placement and final stages
+fail when a driver stands more than 15 um from its pin.
+
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 

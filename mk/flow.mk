@@ -85,7 +85,7 @@ $(eval $(call stamp,gplace,$(BUILD_DIR)/2_2_pdn.odb flow/lib/global_place.tcl fl
 $(BUILD_DIR)/3_1_gplace.odb: $(STAMPS)/gplace.sha | $(BUILD_DIR)/2_2_pdn.odb
 	$(call run_stage,gplace,$(call openroad,2_2_pdn.odb) flow/lib/global_place.tcl)
 
-$(eval $(call stamp,place,$(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl flow/$(BLOCK)/spares.tcl flow/lib/report_paths.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place spare report,$(OPENROAD_VERSION)))
+$(eval $(call stamp,place,$(BUILD_DIR)/3_1_gplace.odb flow/lib/place.tcl flow/lib/port_buffers.tcl flow/$(BLOCK)/spares.tcl flow/lib/report_paths.tcl $(OPENROAD_LIB) $(SDC_FILES),block threads synth place spare report port_buffer,$(OPENROAD_VERSION)))
 $(BUILD_DIR)/3_2_place.odb: $(STAMPS)/place.sha | $(BUILD_DIR)/3_1_gplace.odb
 	$(call run_stage,place,$(call openroad,3_1_gplace.odb) flow/lib/place.tcl)
 
@@ -104,8 +104,8 @@ $(eval $(call stamp,route,$(BUILD_DIR)/5_1_groute.odb flow/lib/route.tcl $(OPENR
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/5_1_groute.odb
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) $(call openroad,5_1_groute.odb) flow/lib/route.tcl)
 
-$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/finish.tcl flow/$(BLOCK)/eco.tcl flow/lib/eco_repair.tcl \
-	flow/lib/hold_fix.tcl $(OPENROAD_LIB) $(SDC_FILES),block synth place cts route detail eco finish,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
+$(eval $(call stamp,final,$(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/finish.tcl flow/lib/port_buffers.tcl flow/$(BLOCK)/eco.tcl flow/lib/eco_repair.tcl \
+	flow/lib/hold_fix.tcl $(OPENROAD_LIB) $(SDC_FILES),block synth place cts route detail eco finish port_buffer,$(OPENROAD_VERSION); echo threads $(ROUTE_THREADS)))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_route.odb
 	$(call run_stage,extract,THREADS=$(ROUTE_THREADS) SPEF_OUT=$(abspath $(BUILD_DIR)/5_route.spef) \
 		$(call openroad,5_route.odb) flow/lib/extract.tcl)

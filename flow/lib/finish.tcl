@@ -6,9 +6,11 @@ source $::env(BLOCK_DIR)/eco.tcl
 
 filler_placement $finish(fillers)
 global_connect
+source $::env(FLOW_DIR)/lib/port_buffers.tcl
 checked {
   check_placement
   check_supplies 1
+  check_port_buffers $port_buffer(reach)
 }
 write_verilog [file rootname $stage_out].v
 write_def [file rootname $stage_out].def

@@ -2,6 +2,8 @@ source $::env(FLOW_DIR)/lib/common.tcl
 
 load_stage slow
 set_dont_use $place(dont_use)
+source $::env(FLOW_DIR)/lib/port_buffers.tcl
+place_port_buffers
 estimate_parasitics -placement
 
 # repair at the slow corner before legalizing
@@ -18,6 +20,7 @@ checked {
   check_placement -verbose
   check_macros
   check_supplies 1
+  check_port_buffers $port_buffer(reach)
 }
 report_stage_timing place
 write_stage

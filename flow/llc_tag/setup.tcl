@@ -80,6 +80,10 @@ set place(pin_access_padding) 2
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
 set place(setup_margin) 0
 
+# output port buffers
+# A pin under a tag macro is about 10 um from the nearest row, since the macro and its halo cover the edge.
+set port_buffer(reach) 15.0
+
 # spare cells
 # One group serves a small control fix. The kit has no two-to-one mux, so AO22 with a spare inverter on the
 # select stands in. Gates are SLVT, so that a fix on the tightest paths adds the least delay, and the flop
