@@ -63,14 +63,10 @@ far less there, and the model with the driving cell on the clock pins missed
 by 7.6 to 9.6 ps on every figure of both clocks at SS, so the check still
 fails it.
 
-The views of release 1.4, written from run r30's database, fail the check at
-TT on one port. The model gives ``rsp_valid`` a clock-to-output 3.2 ps (rise)
-and 3.4 ps (fall) earlier than the block, against the 3 ps allowed, and 2.7
-and 3.0 ps earlier at SS. Every other figure agrees within 3 ps at SS, TT and
-FF. In this layout ``rsp_valid`` is driven from a placement repair buffer
-106 um from its pin, so the port net holds 11.5 fF of wire, which the model
-carries as pin capacitance and interpolates in its load table. The chip
-should add 3.5 ps to that arc, or take the figure from the netlist and SPEF.
+The views of release 1.4, written from run r31's database, pass the check
+at SS, TT and FF. Every output port is driven from a buffer at most 15 um
+from its pin (Plan of llc_tag, section Pins), and the largest clock-to-output
+difference is 0.74 ps, at ``rsp_data[0]`` at SS.
 
 The Liberty models are written with every input ideal, the clock pins
 included. The ``BUFx2_ASAP7_75t_R`` that the functional constraints put on
@@ -323,8 +319,8 @@ region              groups  where
 ==================  ======  ==========================================
 
 In release 1.1 (run r22) that is 90 groups and 1,260 cells, 2.1% of the
-59,970 placed cells. In release 1.4 (run r30) the grid holds 49 groups, so
-there are 89 groups and 1,246 cells, 2.16% of the 57,653 placed cells. Each group's cells stand within a few um of its tie
+59,970 placed cells. In release 1.4 (run r31) the grid holds 49 groups, so
+there are 89 groups and 1,246 cells, 2.16% of the 57,740 placed cells. Each group's cells stand within a few um of its tie
 cell.
 
 No spare stands in the keep-out or in a pin channel between tag macros. The
@@ -350,11 +346,11 @@ beside its clock pin, which passes only the edges in its bank's read slot,
 its write slot and the initialization sweep after a core reset. A tag
 macro's gate takes the write slot only when the op in stage U can write a
 tag. The assumed SRAM figures are full-rate figures and are kept unchanged
-with the clocks gated. Release 1.4 draws 91.2 mW in run r30, against the
+with the clocks gated. Release 1.4 draws 91.2 mW in run r31, against the
 99 mW that it must not exceed:
 
 ==============================  =====================  =====================
-group                           release 1.1 (run r23)  release 1.4 (run r30)
+group                           release 1.1 (run r23)  release 1.4 (run r31)
 ==============================  =====================  =====================
 macro clock pins                43.2 mW                18.8 mW
 other macro pins and leakage    3.5 mW                 3.0 mW
@@ -365,7 +361,7 @@ logic                           4.4 mW                 3.6 mW
 total                           116.9 mW               91.2 mW
 ==============================  =====================  =====================
 
-The release 1.4 column is ``make power-groups`` on run r30's sign-off run.
+The release 1.4 column is ``make power-groups`` on run r31's sign-off run.
 Its clock tree row holds the 20 macro gates (0.12 mW). The macro clock pins
 follow each bank's duty at the workload, the share of ``clk_core`` edges
 that the gate passes, which the power check's activity and ``make

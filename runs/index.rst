@@ -7,7 +7,7 @@ the clock tree (ideal clocks) up to r03 and with the built tree from r04 on.
 Hold is the worst over the slow and fast corners. Area is standard-cell area
 without macros. ``runs/signoff.csv`` holds the main figures of the signing run of the
 present release, as ``make record`` (``signoff run --record``) writes them,
-from run r30. ``make signoff`` compares its run with them.
+from run r31. ``make signoff`` compares its run with them.
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +326,16 @@ from run r30. ``make signoff`` compares its run with them.
      - 0 (router); DRC and LVS pass
      - 9,635 final
      - `r30_release_1_4_signoff`_
+   * - r31 release 1.4 with the output buffers at their pins
+     - cae6d8b
+     - GDS from r30's global placement; ``make record``, ``make signoff`` and --release, SIGNOFF PASS
+     - +8.0 (sign-off, extracted)
+     - 0 (sign-off)
+     - +7.0 at SS, +5.1 at FF (sign-off, extracted)
+     - none (no congestion report)
+     - 0 (router); DRC and LVS pass
+     - 9,647 final
+     - `r31_release_1_4_port_buffers`_
 
 .. _r01_synthesis_depth: r01_synthesis_depth.rst
 .. _r02_place_depth24: r02_place_depth24.rst
@@ -356,3 +366,4 @@ from run r30. ``make signoff`` compares its run with them.
 .. _r28_release_1_3_first_routed: r28_release_1_3_first_routed.rst
 .. _r29_release_1_3_signoff: r29_release_1_3_signoff.rst
 .. _r30_release_1_4_signoff: r30_release_1_4_signoff.rst
+.. _r31_release_1_4_port_buffers: r31_release_1_4_port_buffers.rst

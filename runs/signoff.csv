@@ -21,16 +21,16 @@ llc_tag,bench_victim_grants_before_request,4
 llc_tag,bench_victim_queue_at_request,15
 llc_tag,bench_workload_end_ns,5966
 llc_tag,bench_workload_start_ns,966
-llc_tag,cell_area_um2,9635.12
+llc_tag,cell_area_um2,9646.52
 llc_tag,core_area_um2,62006.9
 llc_tag,die_area_um2,63094
 llc_tag,excepted_endpoints,8
 llc_tag,exceptions,9
-llc_tag,hold_slack_ns,0.005181
+llc_tag,hold_slack_ns,0.005078
 llc_tag,max_delays_ns,3.75
 llc_tag,period_ns,1.25
-llc_tag,power_mw,91.1899
-llc_tag,setup_slack_ns,0.00096
+llc_tag,power_mw,91.2202
+llc_tag,setup_slack_ns,0.008012
 llc_tag,synth_cells,48517
 llc_tag,timed_endpoints,64666
-llc_tag,wire_length_um,772372
+llc_tag,wire_length_um,776266

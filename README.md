@@ -14,13 +14,14 @@ answers every access that it has accepted through a core reset alone, and
 its readies reopen at the `clk_cfg` edge that the specification gives
 (Interface of llc_tag, section Resets). The constraints now derate the SRAM
 macros' setup and hold checks by the same 10% as their delays, and the block
-was laid out again from an empty build folder. Everything else at the ports
+was laid out again, with every output port driven from a buffer at its pin
+(Plan of llc_tag, section Pins). Everything else at the ports
 and in the registers, the pin order, outline, keep-out, budgets and the macro
 clock gating are as in release 1.3, and `ID` still reads 0x4C54_0102.
 
 ![routed layout](doc/images/llc_tag_routed.png)
 
-Routed layout of release 1.4 (run r30), M4 to M7 only: tag macros in two rows
+Routed layout of release 1.4 (run r31), M4 to M7 only: tag macros in two rows
 at the south and north edges with their pin channels between pairs,
 replacement macros in the band between the rows, the keep-out at the
 northeast corner, the spare groups as white boxes and the 20 macro clock
@@ -28,54 +29,56 @@ gates in red, each beside its macro's clock pin.
 
 ## Targets
 
-Release 1.4's figures are those of run r30 (`runs/r30_release_1_4_signoff.rst`):
-the flow from an empty build folder at commit a8ee10a (`make groute`, then
-`make gds`), `make record`, `make signoff` and `signoff run --release`, with
-`signoff` 1.6d. Release 1.3's are those of run r29, as its README gave them.
+Release 1.4's figures are those of run r31 (`runs/r31_release_1_4_port_buffers.rst`):
+the flow at commit cae6d8b from run r30's global placement, which run r30
+built from an empty build folder at commit a8ee10a with the same stage
+inputs (`make groute`, then `make gds`), then `make record`, `make signoff`
+and `signoff run --release`, with `signoff` 1.6d. Release 1.3's are those of
+run r29, as its README gave them.
 
 | target | required | release 1.3 | release 1.4 | run of 1.4 |
 |---|---|---|---|---|
-| AXI4-Lite access across a core reset alone | one response for each accepted access, valids held, readies reopen at the stated edge | responses and split writes lost, readies one `clk_cfg` edge late | as required, 44 trials and the mid-traffic resets | r30 sign-off run, bench `+test=reset_core` |
-| power at the workload, SS | at most 99 mW (goal since release 1.3) | 91.1 mW | 91.2 mW | r30 sign-off run, power and goals |
-| macro clock duty at the workload, tag and replacement macros | | 0.392 to 0.443 and 0.478 to 0.542 by bank | the same | `make macro-duty`, equal to the power check's activity |
-| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | 1.000 | r30 sign-off run, bench `+test=workload` |
-| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | 1.000 | r30 `make rate-depth16` |
-| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | 6 | r30 sign-off run, bench `+test=latency` |
-| dirty victim never bypassed, `ID` | no `BYPASS`, 0x4C54_0102 | as required | as required | r30 sign-off run, bench `+test=bypass` and `+test=axi` |
-| bench runs on the RTL | all pass | 16 of 16 items | 16 of 16 items | r30 sign-off run, bench |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items | 24 of 24 items | r30 sign-off run, gatesim |
-| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6, rtl 6 of 6 | equiv 6 of 6, rtl 6 of 6 | r30 sign-off run |
-| coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100% (509 lines, 234 branches) | r30 sign-off run |
-| mutants caught, all and control | at least 85% and 70% | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 (one more proved equivalent) | r30 sign-off run |
-| no unknown control output after reset | none | none over 608 cycles | none over 608 cycles, RTL and final netlist | r30 `make four-state`, `make four-state-netlist` |
-| scan shift through all 16 chains | every chain | 16 of 16 over 843 cycles | 16 of 16 chains over 843 cycles | r30 final netlist |
-| starting utilization | 53% | 52.97% | 52.94% | `check_floorplan` (CI, r30) |
-| aspect (height over width) | 1.25 | 1.2497 | 1.2497 | `check_floorplan` (CI, r30) |
-| pin order and sides | as documented | 399 pins | 399 pins on their edges and in order | `make check-pins` (CI), r30 |
-| SLVT share of cells | at most 35% | 9.9% | 10.7% of 57,653 cells | r30 `make vt-share-routed` |
-| cells | about 48,000 | 49,183 synthesized; 59,399 placed | 48,517 synthesized; 57,653 placed, 1,246 of them spares | r30 |
-| spare cells | about 2% of the placed cells, in groups | 90 groups of 14, 1,260 cells | 89 groups of 14, 1,246 cells, 2.16% | r30 `make check-spares` |
-| setup at SS with OCV | met | +0.2 ps | +1.0 ps (`req_valid` into a request-queue entry's clock gate enable) | r30 sign-off run, slack |
-| hold at SS, TT and FF | met | +7.4, +10.8, +5.0 ps | +12.7, +11.2, +5.2 ps (FF: bank 0's replacement macro `wd_in[1]`) | r30 sign-off run, slack |
-| slew | within limits | worst 315.3 ps at SS against 320 ps | worst 306.6 ps at SS against 320 ps | r30 sign-off run, electrical |
-| clock-pin slew at TT | at most 60 ps | 58.9 ps | 46.7 ps (a request-queue entry's register) | r30 sign-off run, clocks |
-| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 59.4 ps at SS, 43.6 at TT, 37.8 at FF; `clk_cfg` 4.0 ps | `clk_core` 50.8 ps at SS, 36.7 at TT, 28.9 at FF; `clk_cfg` 19.3 ps at SS | r30 sign-off run, clocks |
-| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 445 ps, `clk_cfg` 465 ps | `clk_core` 445 ps, `clk_cfg` 445 ps | r30 sign-off run, clocks |
-| gated macro clocks against their reference leaf, SS | within a few ps | 18 of 20 within 5 ps, the others +7.2 and +10.1 ps | 15 of 20 within 5 ps, the others -7.8 to +9.3 ps | r30 clock stage |
-| clock-gating checks of the macro gates | met | setup +300.0 ps at SS, hold +105.2 ps at FF | setup +204.3 ps at SS, hold +114.2 ps at FF | r30 `make macro-clock` on the sign-off parasitics |
-| U class into the macros' `wd_in`, `we_in`, `ce_in` at SS; hold at the macro inputs at FF, with the macros' checks derated by 10% | met | +10.3 ps; +5.1 ps, checks not derated | +13.3 ps (bank 2); +5.2 ps (bank 0), checks derated | r30 `make macro-clock` on the sign-off parasitics |
-| bypass permission to each bank's macro pins, SS | met | +31.1 to +74.2 ps | bank 0 +47.4, bank 1 +103.4, bank 2 +97.2, bank 3 +60.6 ps; hold at FF +97.1 ps or more | r30 `make permission-paths` |
-| farthest-bank paths (T, O, U loop) | met | bank 2: T +509.1, O +313.8, U loop +206.6 ps | bank 2: T +595.7, O +450.9, U loop +76.5 ps at SS; the U loop of banks 0, 1 and 3 +232.9, +249.3 and +277.5 ps | r30 `make farthest-bank` |
-| static IR drop per rail | at most 3% | 0.71% on VDD, 0.69% on VSS | 0.71% on VDD, 0.69% on VSS | r30 sign-off run, ir |
-| signals M1 to M7, power M8 and M9 | held | held | held | `check_floorplan`, r30 sign-off routing check |
-| detailed route | clean | 0 violations after 4 iterations | 0 violations after 8 iterations (108 min on 14 threads) | r30 router |
-| DRC | clean | pass | pass: the kit's deck, no marker outside the rules that stock blocks also break | r30 sign-off run, drc |
-| LVS | clean | pass | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck, so no device is extracted) | r30 sign-off run, lvs |
-| hand-off views agree with the block | Liberty within 3 ps of the block at 22 ports | pass | **missed**: TT model of `rsp_valid` 3.2 and 3.4 ps early; LEF, SDC and the SS and FF models pass | r30 `make handoff-check` |
+| AXI4-Lite access across a core reset alone | one response for each accepted access, valids held, readies reopen at the stated edge | responses and split writes lost, readies one `clk_cfg` edge late | as required, 44 trials and the mid-traffic resets | r31 sign-off run, bench `+test=reset_core` |
+| power at the workload, SS | at most 99 mW (goal since release 1.3) | 91.1 mW | 91.2 mW | r31 sign-off run, power and goals |
+| macro clock duty at the workload, tag and replacement macros | | 0.392 to 0.443 and 0.478 to 0.542 by bank | the same | r31 `make macro-duty`, equal to the power check's activity |
+| lookup rate, uniformly random sets | at least 0.85 per cycle | 1.000 | 1.000 | r31 sign-off run, bench `+test=workload` |
+| lookup rate at 16 entries | at least 0.75 per cycle | 1.000 | 1.000 | r31 `make rate-depth16` |
+| hit or miss latency, idle pipeline, any bank | at most 6 cycles | 6 | 6 | r31 sign-off run, bench `+test=latency` |
+| dirty victim never bypassed, `ID` | no `BYPASS`, 0x4C54_0102 | as required | as required | r31 sign-off run, bench `+test=bypass` and `+test=axi` |
+| bench runs on the RTL | all pass | 16 of 16 items | 16 of 16 items | r31 sign-off run, bench |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items | 24 of 24 items | r31 sign-off run, gatesim |
+| final netlist equal to the synthesized one and to the RTL | proved | equiv 6 of 6, rtl 6 of 6 | equiv 6 of 6, rtl 6 of 6 | r31 sign-off run |
+| coverage, lines and branches | at least 90% | 100% and 100% | 100% and 100% (509 lines, 234 branches) | r31 sign-off run |
+| mutants caught, all and control | at least 85% and 70% | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 (one more proved equivalent) | r31 sign-off run |
+| no unknown control output after reset | none | none over 608 cycles | none over 608 cycles, RTL and final netlist | r31 `make four-state`, `make four-state-netlist` |
+| scan shift through all 16 chains | every chain | 16 of 16 over 843 cycles | 16 of 16 chains over 843 cycles | r31 final netlist |
+| starting utilization | 53% | 52.97% | 52.94% | `check_floorplan` (CI, r31) |
+| aspect (height over width) | 1.25 | 1.2497 | 1.2497 | `check_floorplan` (CI, r31) |
+| pin order and sides | as documented | 399 pins | 399 pins on their edges and in order | `make check-pins` (CI), r31 |
+| SLVT share of cells | at most 35% | 9.9% | 10.8% of 57,740 cells | r31 `make vt-share-routed` |
+| cells | about 48,000 | 49,183 synthesized; 59,399 placed | 48,517 synthesized; 57,740 placed, 1,246 of them spares | r31 |
+| spare cells | about 2% of the placed cells, in groups | 90 groups of 14, 1,260 cells | 89 groups of 14, 1,246 cells, 2.16% | r31 `make check-spares` |
+| setup at SS with OCV | met | +0.2 ps | +8.0 ps (bank 2's `u_entries_q[155]` into tag macro 3's `wd_in[19]`) | r31 sign-off run, slack |
+| hold at SS, TT and FF | met | +7.4, +10.8, +5.0 ps | +7.0, +8.7, +5.1 ps (FF: bank 2's tag macro 0 `wd_in[115]`) | r31 sign-off run, slack |
+| slew | within limits | worst 315.3 ps at SS against 320 ps | worst 315.8 ps at SS against 320 ps | r31 sign-off run, electrical |
+| clock-pin slew at TT | at most 60 ps | 58.9 ps | 44.4 ps (bank 3's `r_row_q[4]`) | r31 sign-off run, clocks |
+| port skew at the port registers | `clk_core` 62.5 ps, `clk_cfg` 125 ps | `clk_core` 59.4 ps at SS, 43.6 at TT, 37.8 at FF; `clk_cfg` 4.0 ps | `clk_core` 53.0 ps at SS, 39.7 at TT, 32.7 at FF; `clk_cfg` 19.4 ps at SS | r31 sign-off run, clocks |
+| clock insertion at SS, mean at the port registers | `clk_cfg` at `clk_core`'s | `clk_core` 445 ps, `clk_cfg` 465 ps | `clk_core` 446 ps, `clk_cfg` 445 ps | r31 sign-off run, clocks |
+| gated macro clocks against their reference leaf, SS | within a few ps | 18 of 20 within 5 ps, the others +7.2 and +10.1 ps | 15 of 20 within 5 ps, the others -7.8 to +9.3 ps | r31 clock stage |
+| clock-gating checks of the macro gates | met | setup +300.0 ps at SS, hold +105.2 ps at FF | setup +197.5 ps at SS, hold +115.4 ps at FF | r31 `make macro-clock` on the sign-off parasitics |
+| U class into the macros' `wd_in`, `we_in`, `ce_in` at SS; hold at the macro inputs at FF, with the macros' checks derated by 10% | met | +10.3 ps; +5.1 ps, checks not derated | +8.0 ps (bank 2); +5.1 ps (banks 0, 2 and 3), checks derated | r31 `make macro-clock` on the sign-off parasitics |
+| bypass permission to each bank's macro pins, SS | met | +31.1 to +74.2 ps | bank 0 +66.1, bank 1 +95.9, bank 2 +95.5, bank 3 +80.1 ps; hold at FF +109.3 ps or more | r31 `make permission-paths` |
+| farthest-bank paths (T, O, U loop) | met | bank 2: T +509.1, O +313.8, U loop +206.6 ps | bank 2: T +557.7, O +459.2, U loop +122.6 ps at SS; the U loop of banks 0, 1 and 3 +230.6, +243.2 and +277.2 ps | r31 `make farthest-bank` |
+| static IR drop per rail | at most 3% | 0.71% on VDD, 0.69% on VSS | 0.71% on VDD, 0.69% on VSS | r31 sign-off run, ir |
+| signals M1 to M7, power M8 and M9 | held | held | held | `check_floorplan`, r31 sign-off routing check |
+| detailed route | clean | 0 violations after 4 iterations | 0 violations after 7 iterations (109 min on 14 threads) | r31 router |
+| DRC | clean | pass | pass: the kit's deck, no marker outside the rules that stock blocks also break | r31 sign-off run, drc |
+| LVS | clean | pass | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck, so no device is extracted) | r31 sign-off run, lvs |
+| hand-off views agree with the block | Liberty within 3 ps of the block at 22 ports | pass | pass: the Liberty models within 0.74 ps of the block at SS, TT and FF (`rsp_data[0]`), with every output's buffer within 15 um of its pin; LEF and SDC pass | r31 `make handoff-check` |
 
 Power figures rest on the kit's abstract SRAM views and the specification's
 assumed SRAM figures (3 mW per 256x128 and 2 mW per 256x64 macro), so they
-are estimates. The power by group is in run r30's record and in
+are estimates. The power by group is in run r31's record and in
 Integration notes, section Power.
 
 ## Releases
@@ -86,7 +89,7 @@ Integration notes, section Power.
 | 1.1 | bc68f9d | r22 (empty build folder to routing, commit 4e5bce1) and r23 (final stage and sign-off at bc68f9d) | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed; 15 of 15 own checks |
 | 1.2 | 1703764 | r25 (ECO on r23's database, ECO sign-off, release 1.1 compared with its record) | ECO SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed (record compared); release 1.1 compared with its record SIGNOFF PASS, 29 passed, and its `--release` SIGNOFF PASS, 29 passed; 21 of 21 own checks |
 | 1.3 | d426cde | r27 (empty build folder to placement) and r29 (clock stage to GDS, `make record`, own checks, `--release`) | SIGNOFF PASS, 28 passed; `--release` SIGNOFF PASS, 29 passed (record 37 of 37); 19 of 19 own checks |
-| 1.4 | a8ee10a | r30 (empty build folder to GDS, `make record`, `make signoff`, `--release`) | SIGNOFF PASS, 29 passed (record 37 of 37); `--release` SIGNOFF PASS, 29 passed; 18 of 19 own checks, `handoff-check` fails (Status); not signed off |
+| 1.4 | cae6d8b | r30 (empty build folder to global placement, at a8ee10a) and r31 (placement to GDS, `make record`, `make signoff`, `--release`) | SIGNOFF PASS, 29 passed (record 37 of 37); `--release` SIGNOFF PASS, 29 passed; 19 of 19 own checks |
 
 Each release is rebuilt from its commit alone: `git clone` this repository,
 `git checkout` the commit of the flow, and run `make signoff` from the
@@ -95,9 +98,11 @@ counts (8, and 14 for detailed routing and the final stage), at which runs
 repeat exactly: run r26 rebuilt release 1.1's clock stage and gave run r22's
 figures, and run r29's clock stage gave the trial's macro arrivals to the
 tenth of a ps. The commits after a release's flow commit up to its record
-change documents and records only. Release 1.4's flow commit a8ee10a
-carries its RTL (05114ef) and constraints, and the commit after it changes
-only the reset waivers' reasons, which no stage reads.
+change documents and records only. Release 1.4's flow commit cae6d8b
+carries its RTL (05114ef), its constraints (a8ee10a) and the output buffers
+at the pins. The commits between a8ee10a and cae6d8b change the reset
+waivers' reasons, which no stage reads, and documents, so run r30's stages
+up to global placement are those that cae6d8b runs.
 
 The sign-off command compares the locked files with the lock kept beside the
 checkout, which now holds only the limits and an empty `tb/pending`. A
@@ -115,49 +120,39 @@ two levels above their bank's leaves and balanced to them, with a flavour
 trim), the final stage's port-skew repair, and the own checks and reports
 that come with them. Release 1.4 differs from 1.3 in `llc_cfg` (the core
 reset gates only the AXI4-Lite readies), in the testbench's core-reset run,
-in the macros' derated checks and in the layout, which was made again.
+in the macros' derated checks and in the layout, which was made again with
+every output port's buffer at its pin.
 
 ## Status
 
-Release 1.4 is laid out and passes the sign-off command, but it is not
-signed off, because one own check of `make signoff` fails. `make signoff`
-ran as one command on the build folder that `make groute` and `make gds`
-had filled from empty (run r30): its `signoff run` gave SIGNOFF PASS with 29
-passed and the record compared (37 of 37), and 18 of its 19 own checks
-passed. `signoff run --release` on the same database gave SIGNOFF PASS,
-29 passed.
-
-Open:
-
-- `make handoff-check` fails. The TT Liberty view gives `rsp_valid`'s
-  clock-to-output 3.2 ps (rise) and 3.4 ps (fall) earlier than the block,
-  against the 3 ps that the check allows, and 2.7 and 3.0 ps at SS. The port
-  net is driven by a placement repair buffer 106 um from the pin
-  (`place8311`, there from placement on), so the net holds 11.5 fF of wire,
-  which the model carries as pin capacitance and interpolates. The fix is an
-  output buffer at the pin, kept through the repairs, which needs a new
-  placement or an ECO with a reroute of the net. It was not made in this
-  session. The pending lists are locked and admit no such row, so the miss
-  stands here, in Integration notes, section Views, and in run r30's record.
+Release 1.4 is signed off. `make signoff` ran as one command on the build
+folder of run r31, which the flow at cae6d8b had filled from run r30's
+global placement: its `signoff run` gave SIGNOFF PASS with 29 passed and the
+record compared (37 of 37), and all 19 of its own checks passed, the hand-off
+check among them. `signoff run --release` on the same database gave SIGNOFF
+PASS, 29 passed. Nothing is open.
 
 Known weaknesses, none of which fails a check:
 
-- Setup at SS is +1.0 ps and hold at FF +5.2 ps, so the layout has little
-  room for a later change. The U loop of the farthest bank fell from +206.6
-  to +76.5 ps in this layout, and it was not analyzed why.
+- Setup at SS is +8.0 ps and hold at FF +5.1 ps, so the layout has little
+  room for a later change. The U loop of the farthest bank is +122.6 ps,
+  against +206.6 ps in release 1.3, and the cause was not analyzed.
+- With each output buffer at its pin, the port wire now lies ahead of the
+  buffer, so the worst output setup at SS fell from +212.1 ps (run r30) to
+  +152.9 ps (`rsp_valid`).
 - The macros land on their reference leaf within 5 ps for 15 of 20 at SS
   (the others -7.8 to +9.3 ps). The tree is balanced at SS, and port skew is
   met at SS, TT and FF.
 - The request queue's entries come out late behind their gates, because the
   tree builder puts its own delay buffers ahead of the gates. The final
-  stage pulls them in by flavour swaps (2 in run r30).
+  stage pulls them in by flavour swaps (3 in run r31).
 - Three mutants survive (4, 95 and 102), each adding or dropping a macro
   write that stores what the row already holds. They were not proved
   equivalent, and no test can tell them apart at the ports by that
   reasoning, so none was added.
-- Detailed routing took 108 minutes and eight iterations, twice release 1.3's
-  time, and the slow second iteration (2,629 to 1,657 violations) was not
-  analyzed.
+- Detailed routing took 109 minutes and seven iterations, twice release
+  1.3's time, and the slow second iteration (2,666 to 1,686 violations) was
+  not analyzed.
 - `ID` still reads 0x4C54_0102, so software cannot tell release 1.4 from 1.3
   (Design review, finding V2).
 - The core-reset sweep runs with the core idle, so reads at the closing edge
@@ -193,8 +188,6 @@ unconnected supplies), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, the pin order check against the interface
 specification, `make vt-share` and `make four-state`, each own check also on
 a case that must fail. `.ci/run` installs what it needs and calls it.
-`tb/pending` is locked empty, so the one open miss, which only `make signoff`
-runs, is given under Status.
 
 `make signoff` builds the flow to GDS from whatever `build/` lacks, runs
 `signoff run` whole, comparing it with `runs/signoff.csv`, and then the own
