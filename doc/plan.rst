@@ -647,10 +647,11 @@ the port's net is held against later repair, so that the net carries only a
 few um of wire. The Liberty models hold a port net's wire as capacitance at
 the pin and interpolate the driver's delay over it in their load tables, so
 a driver far from its pin moves the model's clock-to-output away from the
-block's.
-A pin over a tag macro is up to about 10 um from the nearest row, because
-the macro and its halo cover the edge there. The placement and final stages
-fail when a driver stands more than 15 um from its pin.
+block's. A pin over a tag macro is about 10 um from the nearest row, because
+the macro and its halo cover the edge there, and legalization spreads the
+buffers of neighbouring pins along the rows (14.5 um at most in run r31).
+The placement and final stages fail when a driver stands more than 15 um
+from its pin.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
