@@ -1,4 +1,4 @@
-# the buffer that drives an output port, and the centre of the port's pin
+# the buffer that drives an output port
 proc port_driver {term} {
   foreach iterm [[$term getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -6,11 +6,6 @@ proc port_driver {term} {
     }
   }
   error "output port [$term getName] has no driving cell"
-}
-
-proc pin_centre {term} {
-  set box [[lindex [$term getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc output_terms {} {
@@ -24,7 +19,7 @@ proc output_terms {} {
 }
 
 proc driver_distance {term} {
-  lassign [pin_centre $term] x y
+  lassign [$term getFirstPinLocation] found x y
   set box [[port_driver $term] getBBox]
   set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
   set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
@@ -39,13 +34,14 @@ proc place_port_buffers {} {
   set rows [lmap row [$block getRows] {$row getBBox}]
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
-  foreach term [output_terms] {
+  set terms [output_terms]
+  foreach term $terms {
     set inst [port_driver $term]
     set master [$inst getMaster]
     if {![regexp {^BUF} [$master getName]]} {
       error "output port [$term getName] is driven by [$inst getName] ([$master getName]), not a buffer"
     }
-    lassign [pin_centre $term] pin_x pin_y
+    lassign [$term getFirstPinLocation] found pin_x pin_y
     set width [$master getWidth]
     set height [$master getHeight]
     set best ""
@@ -63,7 +59,7 @@ proc place_port_buffers {} {
     $inst setPlacementStatus PLACED
     [$term getNet] setDoNotTouch 1
   }
-  puts "port_buffers: [llength [output_terms]] output port buffers placed at their pins"
+  puts "port_buffers: [llength $terms] output port buffers placed at their pins"
 }
 
 # every output port driven from within reach of its pin (um)
