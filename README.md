@@ -102,8 +102,8 @@ change documents and records only. Release 1.4's flow commit cae6d8b
 carries its RTL (05114ef), its constraints (a8ee10a) and the output buffers
 at the pins. The commits between a8ee10a and cae6d8b change the reset
 waivers' reasons, which no stage reads, and documents, so run r30's stages
-up to global placement are those that cae6d8b runs. The commit after the
-record takes each pin's location from the database instead of computing it
+up to global placement are those that cae6d8b runs. Commit d7f16d3, after the
+record, takes each pin's location from the database instead of computing it
 in the output buffer step, and the placement stage that it gives is
 byte-identical to run r31's.
 
